@@ -1,0 +1,142 @@
+orc_cache design review
+=======================
+
+1 Scope
+-------
+
+The plan was reviewed against the requirements before design work began. The review worked concrete cases
+through it, recomputed its budgets and reported only faults it could show. This document keeps the result. Each
+row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
+it. The status column says whether that test or run has been made, and with what result.
+
+2 Findings
+----------
+
+The findings and their coverage are listed in the table below. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - A set held full by four lines with live reads. A post for a fifth queue pair was taken into a buffer,
+       its headers returned as misses, and the slot allocated afterwards pinned its line.
+     - high
+     - The post handshake is the commit point. ``post_ready`` rises in the cycle the slot becomes live.
+     - Bench run ``test=set_full``. Murphi message model (headers at any time after the handshake).
+     - open
+   * - DR-2
+     - A forwarded count of 4,096 from a completed read served the first header of a new read on the reused
+       slot, so every header of the new read overran.
+     - high
+     - The forward serves only the header exactly two cycles behind, at that one edge, and any allocator count
+       write clears it.
+     - Bench run ``test=forward`` (two and three cycles apart, reused slot). Murphi pipeline model.
+     - open
+   * - DR-3
+     - A zero-length read had a span of 0, so its one response missed and the slot stayed live forever.
+     - high
+     - The span is ``max(1, ceil(length / MTU))``.
+     - Bench run ``test=zero_length``.
+     - open
+   * - DR-4
+     - Only the total was checked against the length, so a malformed packet landed 548 bytes past the buffer.
+     - high
+     - End-of-buffer check beside the count compare. A failing header gets ``overrun`` and writes no count.
+     - Bench run ``test=overrun``.
+     - open
+   * - DR-5
+     - A repeated PSN in mid-read completed a read before all its packets had landed.
+     - medium
+     - Each response PSN reaches the block at most once, as the interface document states. No bitmap.
+     - Bench run ``test=overrun``, against the stated outcome.
+     - open
+   * - DR-6
+     - After an odd number of APB writes, a core reset alone replayed the last write; an APB reset alone loaded
+       the hold register's reset value into the core.
+     - high
+     - Each reset is synchronized into the other domain and resets both halves of every crossing. Core-register
+       accesses during core reset end at once with PSLVERR.
+     - Bench runs ``test=core_reset`` and ``test=apb_reset`` (odd and even write counts, access in the first
+       cycle after release).
+     - open
+   * - DR-7
+     - After a reset the miss path wrote back an invalid way's unknown context, and a refill for a fetch from
+       before a short core reset was written as another queue pair's line.
+     - medium
+     - An invalid way is taken first and sends no writeback. A refill whose QPN is not the outstanding fetch's
+       is dropped and counted.
+     - Bench run ``test=core_reset`` (fetch outstanding at reset, slow store, miss in the first cycle after
+       release).
+     - open
+   * - DR-8
+     - A write whose setup phase fell in the first cycle after an APB reset completed while the registers were
+       still in reset.
+     - medium
+     - ``apb_pready`` is low while the synchronized APB reset is asserted.
+     - Bench run ``test=apb_reset``.
+     - open
+   * - DR-9
+     - The range-compare stage held the range read, the compare and the wire to the far landing channel, with
+       too little slack for the kit update.
+     - high
+     - R5 sits beside the comparators, and the match vector and offsets travel east in the next cycle while the
+       landing banks read. The range test is one carry tree.
+     - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
+       with the kit update applied.
+     - open
+   * - DR-10
+     - Sparse M7 straps could not hold the count strip within 2% drop.
+     - medium
+     - M7 straps at most about 25 um apart over the count strip, with multi-cut V5 and V6 arrays.
+     - Sign-off IR check with the specified macro powers, worst drop per rail in the run record.
+     - open
+   * - DR-11
+     - The plan listed an own script for skew at port registers, which the sign-off command checks.
+     - medium
+     - The script is dropped.
+     - Sign-off clocks check.
+     - open
+
+3 Notes
+-------
+
+The notes taken into the plan are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 26 14
+
+   * - Note
+     - Fix
+     - Test or run
+     - Status
+   * - Macro input hold at FF
+     - The macros are clocked a derived amount ahead of the flops.
+     - Hold at FF in the first full pass, with the hold-buffer count in the run record.
+     - open
+   * - Headers one cycle apart
+     - The second header is dropped and counted.
+     - Bench run ``test=spacing``.
+     - open
+   * - Don't-use list
+     - The flow sets its own list, so scan flops and clock gates can be used.
+     - Floorplan and scan check on the placed netlist.
+     - open
+   * - Cell count
+     - Tap and endcap cells are outside the placed count, which includes macro-input hold buffers.
+     - Cell counts in the run records.
+     - open
+
+4 Not adopted
+-------------
+
+A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.
+Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels, and the
+sign-off clocks check holds those registers to the mean.
