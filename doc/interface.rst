@@ -178,8 +178,10 @@ is not that of the outstanding fetch, or that arrives with no fetch outstanding,
 
 The post handshake is the read's commit point. While ``post_valid`` is high the block looks the queue pair up,
 fetches its context if needed, chooses a slot and writes it. It raises ``post_ready`` for one cycle in the cycle
-the slot becomes live, and a header for the read may be on the header port from the next cycle on. ``post_data``
-must stay stable while ``post_valid`` is high. The read's ``expected_psn`` becomes ``psn + span``.
+the slot becomes live, and a header for the read may be on the header port from the next cycle on. Once
+``post_valid`` is high it must stay high with the same ``post_data`` until ``post_ready``, also through a core
+reset of the block. A post withdrawn at a core reset can let the answer to a fetch from before the reset fill a
+later line with an old context word, as the protocol models record shows. The read's ``expected_psn`` becomes ``psn + span``.
 
 The cache holds 256 queue pairs in 64 sets of 4 ways, with the set given by ``qpn[5:0]``. A queue pair with at
 least one live read is never evicted. On a miss the block takes an invalid way of the set if there is one, and
