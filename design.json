@@ -1,0 +1,88 @@
+{
+  "top": "orc_cache",
+  "files": [
+    "rtl/orc_sync.sv",
+    "rtl/orc_clock_gate.sv",
+    "rtl/orc_tag_ram.sv",
+    "rtl/orc_line_ram.sv",
+    "rtl/orc_count_ram.sv",
+    "rtl/orc_lookup.sv",
+    "rtl/orc_address.sv",
+    "rtl/orc_allocator.sv",
+    "rtl/orc_line_manager.sv",
+    "rtl/orc_apb_regs.sv",
+    "rtl/orc_cache.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orc_cache_tb",
+    "files": [
+      "tb/orc_cache_ref.sv",
+      "tb/orc_cache_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=full_set",
+      "+test=forward",
+      "+test=zero_length",
+      "+test=overrun",
+      "+test=registers",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/orc_cache_ref.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/orc_cache/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_header",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
