@@ -59,7 +59,8 @@
       "+test=registers",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2 +resets"
+      "+test=random +seed=2 +resets",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

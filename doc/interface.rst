@@ -214,7 +214,11 @@ Retire and allocate on one slot                        The slot is free for allo
                                                        read never sees the old read's count.
 Writeback and fetch of one QPN                         The writeback is sent first. The store must apply it
                                                        before it answers a later fetch of that QPN.
-Refill for a fetch that a core reset cancelled         Dropped and counted in ``STALE``.
+Refill for a fetch that a core reset cancelled         Dropped and counted in ``STALE``, unless a fetch of the
+                                                       same QPN is outstanding when it arrives. It then fills
+                                                       the line, and the later answer is counted in ``STALE``.
+                                                       Both answers are current, since the store answers in
+                                                       order and the post was held through the reset.
 Two headers one cycle apart                            The second is dropped and counted in ``DROPPED``.
 APB access to a core register during core reset        Completes at once with ``PSLVERR``, read data 0.
 APB access during APB reset                            ``apb_pready`` stays low. No access completes.
@@ -227,24 +231,24 @@ The APB4 registers are 32 bits wide at word addresses. ``ID`` and ``SCRATCH`` ar
 with no wait state. The others are in the core domain. An access to them crosses to ``clk`` and back, and
 completes a few cycles later with ``apb_pready``. The register map is given in the table below.
 
-=======  ============  ======  =========  =====================================================
-Offset   Name          Access  Reset      Contents
-=======  ============  ======  =========  =====================================================
-0x000    ID            RO      0x4F524301 Block identifier
-0x004    SCRATCH       RW      0          Free for software
-0x010    CONTROL       RW      0x1        Bit 0 ``enable``: posts are taken. Bit 1 ``clear``:
-                                          writing 1 clears every counter, reads 0
-0x014    STATUS        RO                 Bit 0 fetch outstanding. Bit 1 post waiting.
-                                          Bits 11:8 ``SLOTS``
-0x020    DESCRIPTORS   RO      0          Descriptors sent
-0x024    MISSES        RO      0          Descriptors with ``miss``
-0x028    DUPLICATES    RO      0          Descriptors with ``duplicate``
-0x02C    ERRORS        RO      0          Descriptors with ``error``
-0x030    OVERRUNS      RO      0          Descriptors with ``overrun``
-0x034    COMPLETIONS   RO      0          Descriptors with ``complete``
-0x038    DROPPED       RO      0          Headers dropped one cycle after another
-0x03C    STALE         RO      0          Refill beats dropped
-=======  ============  ======  =========  =====================================================
+=======  ============  ======  ==========  =====================================================
+Offset   Name          Access  Reset       Contents
+=======  ============  ======  ==========  =====================================================
+0x000    ID            RO      0x4F524301  Block identifier
+0x004    SCRATCH       RW      0           Free for software
+0x010    CONTROL       RW      0x1         Bit 0 ``enable``: posts are taken. Bit 1 ``clear``:
+                                           writing 1 clears every counter, reads 0
+0x014    STATUS        RO                  Bit 0 fetch outstanding. Bit 1 post waiting.
+                                           Bits 11:8 ``SLOTS``
+0x020    DESCRIPTORS   RO      0           Descriptors sent
+0x024    MISSES        RO      0           Descriptors with ``miss``
+0x028    DUPLICATES    RO      0           Descriptors with ``duplicate``
+0x02C    ERRORS        RO      0           Descriptors with ``error``
+0x030    OVERRUNS      RO      0           Descriptors with ``overrun``
+0x034    COMPLETIONS   RO      0           Descriptors with ``complete``
+0x038    DROPPED       RO      0           Headers dropped one cycle after another
+0x03C    STALE         RO      0           Refill beats dropped
+=======  ============  ======  ==========  =====================================================
 
 The counters are 32 bits and wrap. ``apb_pstrb`` selects the bytes written in ``SCRATCH`` and ``CONTROL``.
 ``apb_pprot`` is ignored. A write to a read-only register, and any access to an address not in the table,
@@ -264,7 +268,7 @@ State                       ``rst_n`` low alone (core reset)                  ``
 ==========================  ================================================  ==========================================
 Cache lines, reads, LRU     All cleared: no line is valid, no read live       Unchanged
 Headers in flight           Dropped, no descriptor                            Unchanged
-Outstanding fetch           Cancelled, its refill is later counted stale      Unchanged
+Outstanding fetch           Cancelled, its refill as section 5 says           Unchanged
 ``post_ready``              0                                                 Unchanged
 ``ctx_in_ready``            0                                                 Unchanged
 ``desc_valid``              0                                                 Unchanged

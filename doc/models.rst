@@ -239,8 +239,8 @@ section 6.1.
 ==============================================  ==========  ==============  =============  ======
 Model                                           Result      States          Rules fired    Time
 ==============================================  ==========  ==============  =============  ======
-Message model, post withdrawn at a reset         error       188,076         806,114        5 s
-Message model, as in the repository (post held) pass        172,048         720,946        9 s
+Message model, post withdrawn at a reset        error       188,076         806,114        5 s
+Message model, repository model (post held)     pass        172,048         720,946        9 s
 Same, four resets                               pass        217,172         1,096,203      14 s
 Message model, latency bound after a reset      pass        166,716         818,204        12 s
 Same, four resets                               pass        208,413         1,043,716      13 s

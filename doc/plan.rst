@@ -175,12 +175,12 @@ document.
 The clocks and modes are given in the table below. The constraint files are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``.
 
-======  =========  ==================  ==============  =================================
-Mode    ``clk``    ``apb_clk``         ``scan_en``     Use
-======  =========  ==================  ==============  =================================
-func    1.176 ns   10 ns, asynchronous 0               Normal operation
-shift   10 ns      10 ns, asynchronous 1               Scan shift
-======  =========  ==================  ==============  =================================
+======  =========  ===================  ==============  =================================
+Mode    ``clk``    ``apb_clk``          ``scan_en``     Use
+======  =========  ===================  ==============  =================================
+func    1.176 ns   10 ns, asynchronous  0               Normal operation
+shift   10 ns      10 ns, asynchronous  1               Scan shift
+======  =========  ===================  ==============  =================================
 
 Uncertainty is 35 ps for setup and 8 ps for hold in both modes, with 5% OCV on cells and nets. The macros have
 only a typical view, so they take 10% instead.
