@@ -315,7 +315,6 @@ module orc_cache #(
     .scan_en                (scan_en),
     .tag_claim              (tag_claim),
     .tag_set                (tag_set),
-    .valid_set              (valid_set),
     .way_valid              (way_valid),
     .line_claim             (line_claim),
     .line_index             (line_index),

@@ -11,7 +11,6 @@ module orc_line_manager #(
 
   input  logic                 tag_claim,
   input  logic [5:0]           tag_set,
-  input  logic [5:0]           valid_set,
   output logic [3:0]           way_valid,
   input  logic                 line_claim,
   input  logic [7:0]           line_index,
@@ -242,12 +241,12 @@ module orc_line_manager #(
   // Read ports
   // ---------------------------------------------------------------------------
 
-  // The allocator compares tags in a cycle that follows a free tag cycle, so the lookup,
-  // which reads valid bits one cycle after its tag claim, never needs the port then.
-  logic [5:0] valid_index;
-
-  assign valid_index = tag_compare ? set : valid_set;
-  assign way_valid   = valid[valid_index];
+  // The valid bits are read one cycle ahead, in the cycle of the tag read that they qualify:
+  // the lookup's set when it claims the tag banks, else the post's set. A valid bit set at the
+  // edge after the read belongs to a line with no live slot yet, so a header then misses anyway.
+  always_ff @(posedge clk) begin
+    way_valid <= valid[tag_claim ? tag_set : set];
+  end
 
   // The live bits of a set's four lines are read one cycle ahead, from the lookup's set when
   // it claims the line banks next cycle, else from the post's set. Its set is chosen one more
@@ -258,8 +257,6 @@ module orc_line_manager #(
   logic [63:0]           set_select;
   logic [3:0][SLOTS-1:0] early_live;
   logic [3:0][SLOTS-1:0] set_live_read;
-  logic [7:0]            mask_index;
-  logic [SLOTS-1:0]      recent_mask;
   logic [5:0]            set_order_read;
 
   always_ff @(posedge clk) begin
@@ -281,34 +278,45 @@ module orc_line_manager #(
     set_live_read <= early_live;
   end
 
-  // live and held masks, for the lookup when it claims the line banks, else for control
-  assign mask_index = line_claim ? line_index : control_line;
+  // Held and recent slots are found apart for the lookup's line and for the post's line, so the
+  // lookup's compares start from its own registers.
+  logic [SLOTS-1:0] held_lookup;
+  logic [SLOTS-1:0] held_control;
+  logic [SLOTS-1:0] recent_lookup;
+  logic [1:0]       mask_way;
 
   always_comb begin
-    held_mask = '0;
+    held_lookup  = '0;
+    held_control = '0;
     for (int stage = 0; stage < 8; stage++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (hold_valid[stage] & (hold_line[stage] == mask_index) & (hold_slot[stage] == 3'(slot))) begin
-          held_mask[slot] = 1'b1;
+        if (hold_valid[stage] & (hold_line[stage] == line_index) & (hold_slot[stage] == 3'(slot))) begin
+          held_lookup[slot] = 1'b1;
+        end
+        if (hold_valid[stage] & (hold_line[stage] == control_line) & (hold_slot[stage] == 3'(slot))) begin
+          held_control[slot] = 1'b1;
         end
       end
     end
   end
 
-  // The allocator reads these masks again no sooner than four cycles after a handshake,
-  // so only the lookup ever finds a recent slot hidden.
+  // Recent slots are hidden from the lookup alone. The allocator reads the masks again no
+  // sooner than four cycles after a handshake, when the slot is live in the flops.
   always_comb begin
-    recent_mask = '0;
+    recent_lookup = '0;
     for (int stage = 0; stage < 3; stage++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (recent_valid[stage] & (recent_line[stage] == mask_index) & (recent_slot[stage] == 3'(slot))) begin
-          recent_mask[slot] = 1'b1;
+        if (recent_valid[stage] & (recent_line[stage] == line_index) & (recent_slot[stage] == 3'(slot))) begin
+          recent_lookup[slot] = 1'b1;
         end
       end
     end
   end
 
-  assign live_mask = set_live_read[mask_index[1:0]] & ~held_mask & ~recent_mask;
+  // live and held masks, for the lookup when it claims the line banks, else for control
+  assign mask_way  = line_claim ? line_index[1:0] : control_way;
+  assign held_mask = line_claim ? held_lookup : held_control;
+  assign live_mask = set_live_read[mask_way] & ~held_mask & ~(recent_lookup & {SLOTS{line_claim}});
 
   // LRU order of the post's set, which no edge changes while a miss is served
   always_ff @(posedge clk) begin
