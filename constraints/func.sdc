@@ -1,0 +1,137 @@
+# ==============================================================================
+# func.sdc : orc_cache functional mode constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk     -period 1176  [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM macros have only a typical view, so they get 10% either way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival apb_clk]
+
+# ------------------------------------------------------------------------------
+# clk : header and descriptor
+# ------------------------------------------------------------------------------
+
+set header_inputs [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$core_outside -max 410 $header_inputs
+set_input_delay {*}$core_outside -min 0   $header_inputs
+
+set descriptor_outputs [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core_outside -max 470 $descriptor_outputs
+set_output_delay {*}$core_outside -min 0   $descriptor_outputs
+
+# ------------------------------------------------------------------------------
+# clk : read post
+# ------------------------------------------------------------------------------
+
+set post_inputs [get_ports {post_valid post_data[*]}]
+set_input_delay {*}$core_outside -max 590 $post_inputs
+set_input_delay {*}$core_outside -min 0   $post_inputs
+
+set_output_delay {*}$core_outside -max 590 [get_ports post_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports post_ready]
+
+# ------------------------------------------------------------------------------
+# clk : context link
+# ------------------------------------------------------------------------------
+
+set context_inputs [get_ports {ctx_out_ready ctx_in_valid ctx_in_data[*]}]
+set_input_delay {*}$core_outside -max 650 $context_inputs
+set_input_delay {*}$core_outside -min 0   $context_inputs
+
+set context_outputs [get_ports {ctx_out_valid ctx_out_data[*] ctx_in_ready}]
+set_output_delay {*}$core_outside -max 650 $context_outputs
+set_output_delay {*}$core_outside -min 0   $context_outputs
+
+# ------------------------------------------------------------------------------
+# apb_clk : APB4 slave
+# ------------------------------------------------------------------------------
+
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0    $apb_inputs
+
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports, 20% of the chain clock's period
+# ------------------------------------------------------------------------------
+
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$core_outside -max 235.2 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0     [get_ports scan_en]
+set_input_delay  {*}$core_outside -max 235.2 $core_scan_in
+set_input_delay  {*}$core_outside -min 0     $core_scan_in
+set_output_delay {*}$core_outside -max 235.2 $core_scan_out
+set_output_delay {*}$core_outside -min 0     $core_scan_out
+
+set_input_delay  {*}$apb_outside -max 2000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[8]}]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# Each reset pin is asynchronous and enters through its own two-flop
+# synchronizer, so it is bounded to one core period and has no hold check.
+set reset_inputs [get_ports {rst_n apb_rst_n}]
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ------------------------------------------------------------------------------
+# clk and apb_clk crossings
+# ------------------------------------------------------------------------------
+
+# The clocks are asynchronous. Every crossing is a toggle handshake through
+# two-flop synchronizers with its data held stable, so each direction is
+# bounded to one core period and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]     -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -1,0 +1,26 @@
+# ==============================================================================
+# place.tcl : orc_cache placement settings and stage reports
+# ==============================================================================
+
+set place_density 0.62
+set setup_margin  0
+set port_buffer   BUFx4_ASAP7_75t_L
+
+# Worst setup path reported for each pipeline stage, by endpoint pattern
+set stage_endpoints {
+    "t   R1 header"           {u_lookup.r1_*/D}
+    "t+1 tag read"            {u_tag_ram*u_macro/addr_in* u_tag_ram*u_macro/ce_in}
+    "t+2 R3 tag compare"      {u_lookup.r3_*/D}
+    "t+3 line read, R4"       {u_line_ram*u_macro/addr_in* u_lookup.r4_*/D}
+    "t+4 R5 range compare"    {u_lookup.r5_*/D u_lookup.match_*/D}
+    "t+4 landing, count read" {u_landing_ram*u_macro/addr_in* u_count_ram*u_macro/raddr_in*}
+    "t+5 R6 landing select"   {u_address.r6_*/D}
+    "t+6 R7 64-bit add"       {u_address.r7_address*/D}
+    "t+6 count loop"          {u_address.forward_*/D u_count_ram*u_macro/wdata_in*}
+    "t+6 R7 all"              {u_address.r7_*/D}
+    "t+7 R8 assembly"         {u_address.r8_*/D}
+    "t+8 R9 output"           {u_address.r9_*/D}
+}
+
+set tie_low_pin  TIELOx1_ASAP7_75t_L/L
+set tie_high_pin TIEHIx1_ASAP7_75t_L/H
