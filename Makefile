@@ -15,7 +15,7 @@ OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn global_place place ci ci-place ci-floorplan ci-early \
+.PHONY: all flow synth floorplan pdn global_place place ci ci-signoff ci-place ci-floorplan ci-early \
         check-floorplan slvt-share picture early clean-flow FORCE
 
 all: flow
@@ -115,8 +115,12 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/3_place.boxes $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_place.boxes $@
 
+# Bench, its design rules and the mutants, on the RTL alone
+ci-signoff:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+
 # Other fragments add their own checks to CI_TARGETS
-CI_TARGETS += ci-place ci-floorplan ci-early
+CI_TARGETS += ci-signoff ci-place ci-floorplan ci-early
 ci: $(CI_TARGETS)
 
 clean-flow:

@@ -260,7 +260,8 @@ domain after the read began.
 --------
 
 Each domain has its own reset. A reset is taken two rising edges of the domain's clock after its pin falls, and
-released two rising edges after the pin rises. Both clocks must run during a reset. The table below gives what
+released two rising edges after the pin rises. Both clocks must run during a reset, and each reset pin must stay
+low for at least three ``apb_clk`` cycles (30 ns), so the reset reaches both halves of every crossing. The table below gives what
 each reset alone does.
 
 ==========================  ================================================  ==========================================

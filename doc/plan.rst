@@ -275,9 +275,22 @@ Signal                      Width           Drives
 ~~~~~~~~~~~
 
 The macros take 19,452 um2 at ``SLOTS = 8``: twelve 256x128 macros of 16.72 x 84.0 um, eight count banks of
-8.36 x 33.6 um and four tag banks of 14.63 x 6.0 um. With about 6,500 um2 of synthesized cells, 52% starting
-utilization gives a core of about 49,900 um2, which at 2:1 is about 316 x 158 um. The outline is recomputed
-from each synthesis until RTL freeze.
+8.36 x 33.6 um and four tag banks of 14.63 x 6.0 um. The floorplan script sizes the core from the synthesized
+netlist after the scan swap, so that cells and macros fill 52% of it, at a width of twice its height, on the
+row and track grid. The first full-size synthesis gives the outline in the table below.
+
+====================================  ======================
+Item                                  Value
+====================================  ======================
+Standard-cell area after scan swap    3,558 um2
+Macro area                            19,452 um2
+Core                                  298.08 x 149.04 um
+Die                                   302.40 x 153.36 um
+Utilization at floorplan              51.8%
+====================================  ======================
+
+The planned estimate of 6,500 um2 of cells is near twice the synthesized figure, so the core is smaller than the
+first estimate of 316 x 158 um. The outline is recomputed from each synthesis until RTL freeze.
 
 7.2 Placement
 ~~~~~~~~~~~~~
@@ -287,8 +300,9 @@ channel of about 10 um. The range pairs lie west and the landing pairs east, so 
 east. The four tag banks, the input registers and the tag compare sit in the west zone next to the header pins.
 The descriptor logic and the 64-bit adder sit in the east zone next to the descriptor pins. The eight count
 banks form a strip flush with the north edge above the eastern landing pairs, with the byte-count loop beside
-them. The allocator and the registers fill the rest of the north band under their pins. The line manager sits in
-the south band under the context pins, with the valid bits, live masks and LRU at its west end.
+them. The allocator and the registers fill the rest of the north band under their pins. The plan puts the line
+manager in the south band under the context pins. The placer draws its flop arrays to the north-west instead,
+towards the allocator and the tag compare that read them, and no fence holds them south.
 
 Headers enter west, descriptors leave east, read posts and APB sit north, and the context link sits south.
 Macros obstruct M1 to M4 only, so long buses cross them on M5 to M7.
@@ -298,9 +312,38 @@ Macros obstruct M1 to M4 only, so long buses cross them on M5 to M7.
 
 Signals use M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for power only,
 with the supply pins on M9. Macro power pins on M4 are strapped from M5. Static IR drop must stay within 2% of
-the supply per rail, with 3.5 mW per 256x128, 2 mW per 128x64 and 0.8 mW per 64x28 added. The count strip draws
-about three times the density of the 256x128 row, so M7 straps there are at most about 25 um apart, with multi-cut
-V5 and V6 arrays.
+the supply per rail, with 3.5 mW per 256x128, 2 mW per 128x64 and 0.8 mW per 64x28 added. The grid is sized at
+the slow corner, where 2% of 0.63 V is 12.6 mV per rail, and it cannot change after sign-off.
+
+The densities that set the pitches are given below. Logic is taken at 2 uW/um2 at most.
+
+=========================  ==================
+Load                       Density
+=========================  ==================
+Tag banks                  9.1 uW/um2
+Count strip                7.1 uW/um2
+256x128 row                2.5 uW/um2
+=========================  ==================
+
+A strap of width w at pitch P, fed at the pitch L of the layer above, carries ``j = p * P / V`` per unit length
+and drops ``j * (Rs / w) * L^2 / 8``. With sheet resistances of 1.27, 0.83, 0.46, 0.38 and 0.40 ohm/sq on M1, M2,
+M5, M6 and M7 and 0.4 ohm/sq on M8 and M9, the grid below drops 4.2 mV over the count strip (M7 1.6, M6 0.8, M8
+0.4, M5 0.3, V4 0.4 and the other vias 0.5 mV). With M7 at 25.9 um the same strip would drop about 8 mV.
+
+=========  ==========  ==========  =====================================================
+Layer      Width       Pitch       Note
+=========  ==========  ==========  =====================================================
+M1, M2     0.018 um    0.54 um     Rails on every row
+M5         0.12 um     5.4 um      Crosses every macro and drops onto its M4 pins
+M6         0.288 um    2.7 um      Half the M5 pitch, for crowding at macro supply pins
+M7         0.544 um    12.96 um    Below 25 um over the count strip, V6 cut pitch 0.078
+M8, M9     1.6 um      10.8 um     Power only, VDD and VSS interleaved, pins on M9
+=========  ==========  ==========  =====================================================
+
+The closed-form model misses current crowding at the macros' M4 supply pins. OpenROAD's static solver on the
+placed design (SS, the specified macro powers, 0.2 input activity) read 15.5 mV (2.5%) at the tag banks with M6 at
+5.4 um, and 10.6 mV (1.7%) with M6 at 2.7 um. The count banks then read 8.2 mV, the 256x128 row 2.2 mV and the
+logic 6.2 mV. These are estimates of the flow, and the sign-off IR check stands over them.
 
 8 Timing
 --------
@@ -312,6 +355,23 @@ because the late kit update slows them. SLVT cells stay at or below 32% of cells
 
 The macros are clocked ahead of the flops, because each macro input needs 55 ps of hold at FF against a flop
 clock-to-output of 32 to 40 ps, and the read stages gain that time.
+
+8.1 Stage budgets
+~~~~~~~~~~~~~~~~~
+
+A stage that starts at a macro output has 1,176 - 35 - 252 = 889 ps for logic, wire and the next setup, and one
+that ends at a macro input has 1,176 - 35 - 55 = 1,086 ps less the launching flop's clock-to-output. The three
+stages named above must end with at least 118 ps of that left at sign-off, and the flow reports each stage's
+worst path after placement (run record of the placement runs).
+
+8.2 Size
+~~~~~~~~
+
+The requirements estimate about 50,000 placed cells, with ``SLOTS`` the main lever. The first full-size synthesis
+at ``SLOTS = 8``, the largest allowed, gives 22,018 cells with 5,443 flip-flops and 90 clock gates, and 22,931
+placed cells without taps. The block is therefore about half the estimate with ``SLOTS`` at its maximum, and the
+planned size is corrected to about 28,000 placed cells once the clock tree and hold buffers are in. ``SLOTS``
+stays at 8. No logic is added to reach a size.
 
 9 Late kit update
 -----------------
