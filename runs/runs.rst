@@ -1,0 +1,46 @@
+orc_cache runs
+==============
+
+1 Run table
+-----------
+
+Every run that reached a stage of the flow is listed below, newest last. Slack is at the slow corner with 5% OCV
+and 35 ps uncertainty, and hold at the fast corner with 8 ps. Before the clock tree both use ideal clocks. Areas
+are standard cells without taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 10 8 10 9 7 10 10
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - place-1
+     - first full RTL, stock ABC script
+     - placement
+     - +3.6
+     - 0
+     - -14.2
+     - n/a
+     - n/a
+     - 21,435
+     - place_1.rst
+   * - place-2
+     - own ABC script
+     - placement
+     - +35.1
+     - 0
+     - -13.1
+     - n/a
+     - n/a
+     - 22,931
+     - place_1.rst
+
+Overflow and DRC counts start at global and detailed routing.
