@@ -7,7 +7,8 @@ orc_cache design review
 The plan was reviewed against the requirements before design work began. The review worked concrete cases
 through it, recomputed its budgets and reported only faults it could show. This document keeps the result. Each
 row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
-it. The status column says whether that test or run has been made, and with what result.
+it. The status column says whether that test or run has been made, and with what result. Bench results are
+those of ``signoff run --only lock,design,bench,mutants`` on the commit that carries this table.
 
 2 Findings
 ----------
@@ -29,8 +30,8 @@ The findings and their coverage are listed in the table below. Bench runs are na
        its headers returned as misses, and the slot allocated afterwards pinned its line.
      - high
      - The post handshake is the commit point. ``post_ready`` rises in the cycle the slot becomes live.
-     - Bench run ``test=set_full``. Murphi message model (headers at any time after the handshake).
-     - open
+     - Bench run ``test=full_set``. Murphi message model (headers at any time after the handshake).
+     - passes (bench run and model)
    * - DR-2
      - A forwarded count of 4,096 from a completed read served the first header of a new read on the reused
        slot, so every header of the new read overran.
@@ -38,25 +39,25 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - The forward serves only the header exactly two cycles behind, at that one edge, and any allocator count
        write clears it.
      - Bench run ``test=forward`` (two and three cycles apart, reused slot). Murphi pipeline model.
-     - open
+     - passes (bench run and model)
    * - DR-3
      - A zero-length read had a span of 0, so its one response missed and the slot stayed live forever.
      - high
      - The span is ``max(1, ceil(length / MTU))``.
      - Bench run ``test=zero_length``.
-     - open
+     - passes
    * - DR-4
      - Only the total was checked against the length, so a malformed packet landed 548 bytes past the buffer.
      - high
      - End-of-buffer check beside the count compare. A failing header gets ``overrun`` and writes no count.
      - Bench run ``test=overrun``.
-     - open
+     - passes
    * - DR-5
      - A repeated PSN in mid-read completed a read before all its packets had landed.
      - medium
      - Each response PSN reaches the block at most once, as the interface document states. No bitmap.
      - Bench run ``test=overrun``, against the stated outcome.
-     - open
+     - passes
    * - DR-6
      - After an odd number of APB writes, a core reset alone replayed the last write; an APB reset alone loaded
        the hold register's reset value into the core.
@@ -65,7 +66,7 @@ The findings and their coverage are listed in the table below. Bench runs are na
        accesses during core reset end at once with PSLVERR.
      - Bench runs ``test=core_reset`` and ``test=apb_reset`` (odd and even write counts, access in the first
        cycle after release).
-     - open
+     - passes
    * - DR-7
      - After a reset the miss path wrote back an invalid way's unknown context, and a refill for a fetch from
        before a short core reset was written as another queue pair's line.
@@ -73,15 +74,15 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - An invalid way is taken first and sends no writeback. A refill whose QPN is not the outstanding fetch's
        is dropped and counted.
      - Bench run ``test=core_reset`` (fetch outstanding at reset, slow store, miss in the first cycle after
-       release).
-     - open
+       release). Bench run ``test=models``, case 1 (stale refill after core resets).
+     - passes
    * - DR-8
      - A write whose setup phase fell in the first cycle after an APB reset completed while the registers were
        still in reset.
      - medium
      - ``apb_pready`` is low while the synchronized APB reset is asserted.
      - Bench run ``test=apb_reset``.
-     - open
+     - passes
    * - DR-9
      - The range-compare stage held the range read, the compare and the wire to the far landing channel, with
        too little slack for the kit update.
@@ -90,21 +91,47 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - open
+     - 239.5 ps at placement with ideal clocks (run place-2). Not yet routed, kit update not yet run
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
      - M7 straps at most about 25 um apart over the count strip, with multi-cut V5 and V6 arrays.
      - Sign-off IR check with the specified macro powers, worst drop per rail in the run record.
-     - open
+     - open. The flow's own static estimate on the placed design reads 1.7%; the sign-off check has not run
    * - DR-11
      - The plan listed an own script for skew at port registers, which the sign-off command checks.
      - medium
      - The script is dropped.
      - Sign-off clocks check.
-     - open
+     - open, no clock tree yet
 
-3 Notes
+3 Later findings
+----------------
+
+The protocol models found one fault after the review, listed in the table below. Its fix changes the interface,
+and it was reviewed against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - MC-1
+     - Two ways, three queue pairs, three core resets, each withdrawing the waiting post. The answer to a fetch
+       from before the last reset matched a new fetch of the same QPN and filled the line with a context word
+       older than a writeback already sent.
+     - high
+     - A post that is offered and not yet taken stays offered through a core reset (interface document,
+       section 4). Two other fixes were checked in the model, and one of them failed.
+     - ``make model`` (message model). Bench run ``test=models``, case 1.
+     - passes
+
+4 Notes
 -------
 
 The notes taken into the plan are listed in the table below.
@@ -120,21 +147,21 @@ The notes taken into the plan are listed in the table below.
    * - Macro input hold at FF
      - The macros are clocked a derived amount ahead of the flops.
      - Hold at FF in the first full pass, with the hold-buffer count in the run record.
-     - open
+     - open, no clock tree yet
    * - Headers one cycle apart
      - The second header is dropped and counted.
-     - Bench run ``test=spacing``.
-     - open
+     - Bench run ``test=errors``.
+     - passes
    * - Don't-use list
      - The flow sets its own list, so scan flops and clock gates can be used.
      - Floorplan and scan check on the placed netlist.
-     - open
+     - passes (5,443 scan flops, 90 ``ICGx1`` gates placed)
    * - Cell count
      - Tap and endcap cells are outside the placed count, which includes macro-input hold buffers.
      - Cell counts in the run records.
-     - open
+     - 22,931 placed cells without taps (run place-2). Hold buffers not yet in
 
-4 Not adopted
+5 Not adopted
 -------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.

@@ -112,7 +112,9 @@ accepted header by one cycle is dropped in R1 and never reaches a macro.
 For each slot the comparator forms ``offset = (psn - first) mod 2^24`` and tests ``offset < span`` as one carry
 tree on ``psn - first - span``. A slot matches when it is live, its range test passes, the tag hit, and word 3's
 QPN equals the header's. The QPN re-check rejects a header that hit a way which a refill has since rewritten. The
-lowest matching slot is taken. A slot that passes the range test while held and not live gives the duplicate flag.
+lowest matching slot is taken. The offset of every slot is formed beside its range test, so R5 takes the slot
+number and its offset straight from the select. A slot that passes the range test while held and not live gives
+the duplicate flag.
 
 3.3 Byte count and forward
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,8 +221,7 @@ Signal                   From                 Width       Meaning
 =======================  ===================  ==========  ===============================================
 ``tag_claim``            lookup               1           R1 holds a header: tag banks read this cycle
 ``tag_set``              lookup               6           Set to read
-``valid_set``            lookup               6           Set whose valid bits the lookup reads (t+2)
-``way_valid``            line manager         4           Valid bits of ``valid_set``
+``way_valid``            line manager         4           Valid bits of ``tag_set``, with the tag read
 ``line_claim``           lookup               1           R3 holds a header: line banks read this cycle
 ``line_index``           lookup               8           Line to read; also selects the masks below
 ``live_mask``            line manager         SLOTS       Live slots of ``line_index``
@@ -238,7 +239,6 @@ Signal                   From                 Width       Meaning
 ``events``               lookup, address,     8           One-cycle pulses for the counters
                          line manager
 ``post_enable``          registers            1           ``CONTROL.enable`` in the core domain
-``counter_clear``        registers            1           ``CONTROL.clear`` pulse in the core domain
 =======================  ===================  ==========  ===============================================
 
 Read data of every macro goes straight from the wrapper to the lookup and, for tags and line words, to the

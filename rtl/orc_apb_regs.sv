@@ -15,6 +15,7 @@ module orc_apb_regs #(
   input  logic        core_reset_apb,
 
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -26,8 +27,7 @@ module orc_apb_regs #(
   input  logic [7:0]  events,
   input  logic        fetch_outstanding,
   input  logic        post_waiting,
-  output logic        post_enable,
-  output logic        counter_clear
+  output logic        post_enable
 );
 
   localparam logic [31:0] IDENTIFIER    = 32'h4F52_4301;
@@ -52,6 +52,8 @@ module orc_apb_regs #(
   logic address_core;
   logic address_known;
   logic address_read_only;
+  logic setup_phase;
+  logic access_phase;
   logic refuse;
   logic ready;
   logic waiting;
@@ -71,8 +73,12 @@ module orc_apb_regs #(
   // error cases
   assign refuse = ~address_known | (apb_pwrite & address_read_only) | (address_core & core_reset_apb);
 
+  // APB phases
+  assign setup_phase  = apb_psel & ~apb_penable;
+  assign access_phase = apb_psel & apb_penable;
+
   // A transfer starts in its setup phase, or in its access phase when the setup phase fell in reset.
-  assign start       = apb_psel & ~ready & ~waiting;
+  assign start       = ~waiting & (setup_phase | (access_phase & ~ready));
   assign start_local = start & (refuse | ~address_core);
   assign start_core  = start & ~refuse & address_core;
 
@@ -124,7 +130,8 @@ module orc_apb_regs #(
     logic       lane_clock;
     logic [7:0] lane_value;
 
-    assign lane_write = start_local & ~refuse & apb_pwrite & address_scratch & apb_pstrb[lane];
+    // written as the access phase completes
+    assign lane_write = access_phase & apb_pready & apb_pwrite & address_scratch & apb_pstrb[lane];
 
     orc_clock_gate u_gate (
       .clock       (apb_clk),
@@ -210,6 +217,7 @@ module orc_apb_regs #(
   // ---------------------------------------------------------------------------
 
   logic enable;
+  logic counter_clear;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

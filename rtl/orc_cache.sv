@@ -96,7 +96,6 @@ module orc_cache #(
   // tag read
   logic                 tag_claim;
   logic [5:0]           tag_set;
-  logic [5:0]           valid_set;
   logic [3:0]           way_valid;
 
   // line read
@@ -126,7 +125,6 @@ module orc_cache #(
   logic                 stale_event;
   logic [7:0]           events;
   logic                 post_enable;
-  logic                 counter_clear;
 
   assign events = {stale_event, datapath_events};
 
@@ -186,7 +184,6 @@ module orc_cache #(
     .tag_claim          (tag_claim),
     .tag_set            (tag_set),
     .tag_read_data      (tag_read_data),
-    .valid_set          (valid_set),
     .way_valid          (way_valid),
     .line_claim         (line_claim),
     .line_index         (line_index),
@@ -386,6 +383,7 @@ module orc_cache #(
     .apb_reset         (apb_reset),
     .core_reset_apb    (core_reset_apb),
     .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
     .apb_paddr         (apb_paddr),
     .apb_pwdata        (apb_pwdata),
@@ -396,8 +394,7 @@ module orc_cache #(
     .events            (events),
     .fetch_outstanding (fetch_outstanding),
     .post_waiting      (post_valid),
-    .post_enable       (post_enable),
-    .counter_clear     (counter_clear)
+    .post_enable       (post_enable)
   );
 
   // ---------------------------------------------------------------------------

@@ -15,7 +15,6 @@ module orc_lookup #(
   output logic                   tag_claim,
   output logic [5:0]             tag_set,
   input  logic [4*28-1:0]        tag_read_data,
-  output logic [5:0]             valid_set,
   input  logic [3:0]             way_valid,
 
   output logic                   line_claim,
@@ -150,8 +149,6 @@ module orc_lookup #(
   logic [7:0]  r3_opcode;
   logic        r3_error;
 
-  assign valid_set = r2_qpn[5:0];
-
   for (genvar way = 0; way < 4; way++) begin : tag_compare
     assign way_hit[way] = way_valid[way] & (tag_read_data[28*way +: 18] == r2_qpn[23:6]);
   end
@@ -215,98 +212,76 @@ module orc_lookup #(
   end
 
   // ---------------------------------------------------------------------------
-  // Cycle t+4: range test, QPN re-check
+  // Cycle t+4: range test, QPN re-check, slot select
   // ---------------------------------------------------------------------------
 
   logic [SLOTS-1:0]       in_range;
-  logic [SLOTS-1:0][23:0] slot_first;
+  logic [SLOTS-1:0][23:0] slot_offset;
   logic [127:0]           context_word;
   logic                   line_hit;
+  logic [SLOTS-1:0]       live_match;
+  logic [SLOTS-1:0]       held_match;
+  logic [SLOTS-1:0]       slot_select;
+  logic                   hit;
+  logic [2:0]             selected_slot;
+  logic [23:0]            selected_offset;
 
   assign landing_claim      = r4_valid;
   assign landing_line       = {r4_qpn[5:0], r4_way};
   assign count_read_enable  = r4_valid;
   assign count_read_address = {r4_qpn[5:0], r4_way[1]};
 
+  // carry out with carry in 1, as a binary tree
+  function automatic logic carry_out(input logic [23:0] generate_bits, input logic [23:0] propagate_bits);
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    group_generate  = {8'h00, generate_bits};
+    group_propagate = {8'hFF, propagate_bits};
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int index = 0; index < width; index++) begin
+        group_generate[index]  = group_generate[2*index+1] | (group_propagate[2*index+1] & group_generate[2*index]);
+        group_propagate[index] = group_propagate[2*index+1] & group_propagate[2*index];
+      end
+    end
+    return group_generate[0] | group_propagate[0];
+  endfunction
+
   // The test offset < span, with offset = (psn - first) mod 2^24, is one carry tree on
   // psn - first - span + 2^25. Its bit 25 is low when the sum is negative, and bits 25:24
   // are both low when it is below -2^24, which is the test once psn - first has wrapped.
+  // The offset of every slot is formed beside the test, so only the select follows it.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : range_test
+    logic [23:0] first;
     logic [23:0] span;
+    logic [23:0] save_sum;
+    logic [23:0] save_carry;
+    logic        carry_high;
+    logic [1:0]  total_high;
     logic        at_or_after_first;
-    logic [25:0] partial_sum;
-    logic [25:0] partial_carry;
-    logic [25:0] total;
 
-    assign slot_first[slot] = line_read_data[48*slot +: 24];
-    assign span             = line_read_data[48*slot+24 +: 24];
+    assign first = line_read_data[48*slot +: 24];
+    assign span  = line_read_data[48*slot+24 +: 24];
 
-    assign at_or_after_first = r4_psn >= slot_first[slot];
+    // psn + ~first + ~span as carry-save
+    assign save_sum   = r4_psn ^ ~first ^ ~span;
+    assign save_carry = (r4_psn & ~first) | (r4_psn & ~span) | (~first & ~span);
 
-    // psn + ~first + ~span + 2 as carry-save, then one add
-    assign partial_sum   = {2'b00, r4_psn ^ ~slot_first[slot] ^ ~span};
-    assign partial_carry = {1'b0, (r4_psn & ~slot_first[slot]) | (r4_psn & ~span) | (~slot_first[slot] & ~span), 1'b1};
-    assign total         = partial_sum + partial_carry + 26'd1;
+    // Both added ones land on bit 0, which therefore always carries.
+    assign carry_high        = carry_out({1'b0, save_sum[23:1] & save_carry[22:0]}, {1'b1, save_sum[23:1] | save_carry[22:0]});
+    assign total_high        = {1'b0, save_carry[23]} + {1'b0, carry_high};
+    assign at_or_after_first = carry_out(r4_psn & ~first, r4_psn | ~first);
 
-    assign in_range[slot] = ~total[25] & (at_or_after_first | ~total[24]);
+    assign in_range[slot]    = ~total_high[1] & (at_or_after_first | ~total_high[0]);
+    assign slot_offset[slot] = r4_psn - first;
   end
 
   // QPN re-check
   assign context_word = line_read_data[511:384];
   assign line_hit     = r4_hit & (context_word[23:0] == r4_qpn);
 
-  // ---------------------------------------------------------------------------
-  // R5, beside the comparators
-  // ---------------------------------------------------------------------------
-
-  logic                   r5_clock;
-  logic [SLOTS-1:0]       r5_in_range;
-  logic [SLOTS-1:0]       r5_live;
-  logic [SLOTS-1:0]       r5_held;
-  logic [SLOTS-1:0][23:0] r5_first;
-  logic [23:0]            r5_psn;
-  logic                   r5_header_error;
-  logic                   r5_context_error;
-
-  orc_clock_gate u_r5_gate (
-    .clock       (clk),
-    .enable      (r4_valid),
-    .scan_enable (scan_en),
-    .gated_clock (r5_clock)
-  );
-
-  // The range result is registered alone, and the live and held masks are
-  // gated here, so the carry trees end directly at R5. The offset is formed
-  // in t+5 for the selected slot only.
-  always_ff @(posedge r5_clock) begin
-    r5_in_range      <= in_range;
-    r5_live          <= r4_live & {SLOTS{line_hit}};
-    r5_held          <= r4_held & ~r4_live & {SLOTS{line_hit}};
-    r5_first         <= slot_first;
-    r5_psn           <= r4_psn;
-    r5_header_error  <= r4_error;
-    r5_context_error <= context_word[51];
-    match_mtu        <= context_word[50:48];
-    match_line       <= {r4_qpn[5:0], r4_way};
-    match_bytes      <= r4_bytes;
-    match_opcode     <= r4_opcode;
-  end
-
-  assign match_valid = r5_valid;
-
-  // ---------------------------------------------------------------------------
-  // Cycle t+5: lowest match, landing and count select
-  // ---------------------------------------------------------------------------
-
-  logic [SLOTS-1:0] live_match;
-  logic [SLOTS-1:0] held_match;
-  logic [SLOTS-1:0] slot_select;
-  logic [SLOTS-1:0] count_low_select;
-  logic [SLOTS-1:0] count_high_select;
-  logic [23:0]      selected_first;
-
-  assign live_match = r5_in_range & r5_live;
-  assign held_match = r5_in_range & r5_held;
+  assign live_match = in_range & r4_live;
+  assign held_match = in_range & r4_held & ~r4_live;
+  assign hit        = line_hit & |live_match;
 
   // lowest live match, one-hot
   always_comb begin
@@ -318,29 +293,69 @@ module orc_lookup #(
     end
   end
 
-  // count half by line bit 0
-  assign count_low_select  = slot_select & {SLOTS{~match_line[0]}};
-  assign count_high_select = slot_select & {SLOTS{match_line[0]}};
-
-  assign match_hit       = |live_match;
-  assign match_duplicate = ~match_hit & |held_match;
-  assign match_error     = r5_header_error | (match_hit & r5_context_error);
-
+  // slot number and offset of the match
   always_comb begin
-    match_slot     = 3'd0;
-    selected_first = 24'd0;
-    match_landing  = 128'd0;
-    match_count    = 32'd0;
+    selected_slot   = 3'd0;
+    selected_offset = 24'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      match_slot     = match_slot | ({3{slot_select[slot]}} & 3'(slot));
-      selected_first = selected_first | ({24{slot_select[slot]}} & r5_first[slot]);
-      match_landing  = match_landing | ({128{slot_select[slot]}} & landing_read_data[128*slot +: 128]);
-      match_count    = match_count | ({32{count_low_select[slot]}} & count_read_data[64*slot +: 32]);
-      match_count    = match_count | ({32{count_high_select[slot]}} & count_read_data[64*slot+32 +: 32]);
+      selected_slot   = selected_slot | ({3{slot_select[slot]}} & 3'(slot));
+      selected_offset = selected_offset | ({24{slot_select[slot]}} & slot_offset[slot]);
     end
   end
 
-  // PSN offset
-  assign match_offset = r5_psn - selected_first;
+  // ---------------------------------------------------------------------------
+  // R5, beside the comparators
+  // ---------------------------------------------------------------------------
+
+  logic r5_clock;
+
+  orc_clock_gate u_r5_gate (
+    .clock       (clk),
+    .enable      (r4_valid),
+    .scan_enable (scan_en),
+    .gated_clock (r5_clock)
+  );
+
+  // The select is not qualified by the QPN re-check, which only clears the hit. Without
+  // a hit the slot, offset, landing entry and count are not used.
+  always_ff @(posedge r5_clock) begin
+    match_hit       <= hit;
+    match_duplicate <= ~hit & line_hit & |held_match;
+    match_error     <= r4_error | (hit & context_word[51]);
+    match_slot      <= selected_slot;
+    match_offset    <= selected_offset;
+    match_mtu       <= context_word[50:48];
+    match_line      <= {r4_qpn[5:0], r4_way};
+    match_bytes     <= r4_bytes;
+    match_opcode    <= r4_opcode;
+  end
+
+  assign match_valid = r5_valid;
+
+  // ---------------------------------------------------------------------------
+  // Cycle t+5: landing and count select
+  // ---------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] landing_select;
+  logic [SLOTS-1:0] count_low_select;
+  logic [SLOTS-1:0] count_high_select;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_decode
+    assign landing_select[slot] = match_slot == 3'(slot);
+  end
+
+  // count half by line bit 0
+  assign count_low_select  = landing_select & {SLOTS{~match_line[0]}};
+  assign count_high_select = landing_select & {SLOTS{match_line[0]}};
+
+  always_comb begin
+    match_landing = 128'd0;
+    match_count   = 32'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      match_landing = match_landing | ({128{landing_select[slot]}} & landing_read_data[128*slot +: 128]);
+      match_count   = match_count | ({32{count_low_select[slot]}} & count_read_data[64*slot +: 32]);
+      match_count   = match_count | ({32{count_high_select[slot]}} & count_read_data[64*slot+32 +: 32]);
+    end
+  end
 
 endmodule

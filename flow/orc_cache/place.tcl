@@ -3,7 +3,10 @@
 # ==============================================================================
 
 set place_density 0.62
-set setup_margin  0
+
+# Repair works to 120 ps above zero, so the range compare, the 64-bit add and
+# the count loop keep the 10% of the period that the kit update will take
+set setup_margin  120
 set port_buffer   BUFx4_ASAP7_75t_L
 
 # Worst setup path reported for each pipeline stage, by endpoint pattern
