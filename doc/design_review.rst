@@ -91,7 +91,7 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - 239.5 ps at placement with ideal clocks (run place-2). Not yet routed, kit update not yet run
+     - 119.1 ps at placement with ideal clocks (run place-4). Not yet routed, kit update not yet run
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
@@ -155,11 +155,11 @@ The notes taken into the plan are listed in the table below.
    * - Don't-use list
      - The flow sets its own list, so scan flops and clock gates can be used.
      - Floorplan and scan check on the placed netlist.
-     - passes (5,443 scan flops, 90 ``ICGx1`` gates placed)
+     - passes (5,231 scan flops and the ``ICGx1`` gates placed, run place-4)
    * - Cell count
      - Tap and endcap cells are outside the placed count, which includes macro-input hold buffers.
      - Cell counts in the run records.
-     - 22,931 placed cells without taps (run place-2). Hold buffers not yet in
+     - 22,619 placed cells without taps (run place-4). Hold buffers not yet in
 
 5 Not adopted
 -------------

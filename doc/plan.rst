@@ -277,16 +277,16 @@ Signal                      Width           Drives
 The macros take 19,452 um2 at ``SLOTS = 8``: twelve 256x128 macros of 16.72 x 84.0 um, eight count banks of
 8.36 x 33.6 um and four tag banks of 14.63 x 6.0 um. The floorplan script sizes the core from the synthesized
 netlist after the scan swap, so that cells and macros fill 52% of it, at a width of twice its height, on the
-row and track grid. The first full-size synthesis gives the outline in the table below.
+row and track grid. The synthesis of run place-4 gives the outline in the table below.
 
 ====================================  ======================
 Item                                  Value
 ====================================  ======================
-Standard-cell area after scan swap    3,558 um2
+Standard-cell area after scan swap    3,501 um2
 Macro area                            19,452 um2
 Core                                  298.08 x 149.04 um
 Die                                   302.40 x 153.36 um
-Utilization at floorplan              51.8%
+Utilization at floorplan              51.7%
 ====================================  ======================
 
 The planned estimate of 6,500 um2 of cells is near twice the synthesized figure, so the core is smaller than the
@@ -368,8 +368,8 @@ worst path after placement (run record of the placement runs).
 ~~~~~~~~
 
 The requirements estimate about 50,000 placed cells, with ``SLOTS`` the main lever. The first full-size synthesis
-at ``SLOTS = 8``, the largest allowed, gives 22,018 cells with 5,443 flip-flops and 90 clock gates, and 22,931
-placed cells without taps. The block is therefore about half the estimate with ``SLOTS`` at its maximum, and the
+at ``SLOTS = 8``, the largest allowed, gives about 22,000 cells, and run place-4 has 21,760 synthesized cells,
+5,231 flip-flops and 22,619 placed cells without taps. The block is therefore about half the estimate with ``SLOTS`` at its maximum, and the
 planned size is corrected to about 28,000 placed cells once the clock tree and hold buffers are in. ``SLOTS``
 stays at 8. No logic is added to reach a size.
 

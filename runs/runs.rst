@@ -42,5 +42,37 @@ are standard cells without taps.
      - n/a
      - 22,931
      - place_1.rst
+   * - place-3
+     - select and offset in t+4, repair margin 0
+     - placement
+     - +13.5
+     - 0
+     - -12.9
+     - n/a
+     - n/a
+     - 22,616
+     - place_3.rst
+   * - place-4
+     - as place-3, repair margin 120 ps (commit c5678a9)
+     - placement
+     - +119.1
+     - 0
+     - -12.9
+     - n/a
+     - n/a
+     - 22,619
+     - place_3.rst
 
 Overflow and DRC counts start at global and detailed routing.
+
+2 Other records
+---------------
+
+Runs outside the flow that decided something have their own records, listed below.
+
+=====================  ==========================================================
+Record                 Run
+=====================  ==========================================================
+models_1.rst           Message model error and the held-post fix
+mutants_1.rst          Mutant rounds and the bench traffic that raised them
+=====================  ==========================================================
