@@ -176,6 +176,9 @@ is not that of the outstanding fetch, or that arrives with no fetch outstanding,
 4 Read posts and the cache
 --------------------------
 
+4.1 Posts
+~~~~~~~~~
+
 The post handshake is the read's commit point. While ``post_valid`` is high the block looks the queue pair up,
 fetches its context if needed, chooses a slot and writes it. It raises ``post_ready`` for one cycle in the cycle
 the slot becomes live, and a header for the read may be on the header port from the next cycle on. Once
@@ -183,13 +186,46 @@ the slot becomes live, and a header for the read may be on the header port from 
 reset of the block. A post withdrawn at a core reset can let the answer to a fetch from before the reset fill a
 later line with an old context word, as the protocol models record shows. The read's ``expected_psn`` becomes ``psn + span``.
 
-The cache holds 256 queue pairs in 64 sets of 4 ways, with the set given by ``qpn[5:0]``. A queue pair with at
-least one live read is never evicted. On a miss the block takes an invalid way of the set if there is one, and
-otherwise evicts the least recently used way that holds no live read, with a writeback of its context word. A way
-is used when a read is posted to it. If all four ways of the set hold live reads, ``post_ready`` stays low until
-a read of that set retires. Each queue pair has ``SLOTS`` slots (8 in this build), and a post to a queue pair
-whose slots are all live or held waits in the same way. The lowest free slot is taken. ``post_ready`` also stays
-low while ``CONTROL.enable`` is 0.
+The cache holds 256 queue pairs in 64 sets of 4 ways, with the set given by ``qpn[5:0]``. A queue pair with at least
+one live read is never evicted. On a miss the block takes an invalid way of the set if there is one, and otherwise
+evicts the least recently used way that holds no live read, with a writeback of its context word. A way is used when
+a read is posted to it. If all four ways of the set hold live reads, ``post_ready`` stays low until a read of that
+set retires or is released (section 4.2). Each queue pair has ``SLOTS`` slots (8 in this build), and a post to a
+queue pair whose slots are all live or held waits in the same way. The lowest free slot is taken. ``post_ready``
+also stays low while ``CONTROL.enable`` is 0.
+
+4.2 Queue-pair release
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read that never reaches its length stays live, and its line is never evicted. This happens when a read ends in
+an error response, when its last packet is an overrun, and when a response is lost. Four such queue pairs in one
+set (for example QPNs 0x01, 0x41, 0x81 and 0xC1) leave no victim, so every later post to that set waits forever
+and holds up the posts behind it. Software frees them by writing the QPN to ``RELEASE``.
+
+A release clears every live slot of the queue pair in one step. The released slots are then held for 8 ``clk``
+cycles, exactly as the slot of a completed read is, and are free for new posts after that. The line stays valid
+with its context word unchanged, so ``expected_psn`` and the error bit keep their values, and it can be evicted
+like any line without live reads. A queue pair that is not in the cache has no live read, and its release changes
+nothing. The release uses the cycles that headers leave free, so headers are never delayed or dropped because of
+it, and posts to other queue pairs wait at most a few cycles.
+
+The write to ``RELEASE`` completes (``apb_pready``) only after the release has taken effect and its hold has
+ended. A read of ``RELEASE`` then returns the QPN, whether the queue pair was found in the cache, and the number
+of slots released. No descriptor or counter reports a release.
+
+Software must release a queue pair after any of its reads has given an ``error`` or ``overrun`` descriptor, and
+also before it posts a read whose PSN range overlaps a range still live in the cache, which section 3.1 excludes.
+A release frees every live read of the queue pair, including reads that could still complete, so it is meant
+for a queue pair whose outstanding reads are all abandoned. Software must not post reads of the queue pair while
+its ``RELEASE`` write is in progress.
+
+A header of a released read is served as follows.
+
+* A header on the port before the setup phase of the ``RELEASE`` write gets its normal outcome.
+* A header on the port after the ``RELEASE`` write has completed gets ``miss``, or a hit on a read posted later
+  whose range holds its PSN.
+* A header in between gets its normal outcome (which can be ``complete``), ``duplicate`` while the released slot
+  is held, or ``miss``. Which one it gets is free.
 
 5 Requests that meet
 --------------------
@@ -222,6 +258,30 @@ Refill for a fetch that a core reset cancelled         Dropped and counted in ``
 Two headers one cycle apart                            The second is dropped and counted in ``DROPPED``.
 APB access to a core register during core reset        Completes at once with ``PSLVERR``, read data 0.
 APB access during APB reset                            ``apb_pready`` stays low. No access completes.
+Release and a post of the same queue pair              A read whose handshake came before the setup phase of
+                                                       the ``RELEASE`` write is released. A read posted after
+                                                       the write has completed is kept. Between, the order
+                                                       is free (software must not post then).
+Release and a post waiting for a slot of the queue     The post is served after the released slots' hold
+pair, or for a victim in its set                       ends. The freed slots and line are chosen by the
+                                                       usual rules of section 4.1.
+Release and a header of a released read                As section 4.2 gives.
+Release and a header that completes a released read    The read completes and its descriptor has
+in the pipeline                                        ``complete``. The slot is free 8 cycles after the
+                                                       later of the completion and the release.
+Release of a QPN whose line is being written back or   Nothing is released, because such a line holds no
+refilled                                               live read. ``RELEASE`` reads found as 0 or 1 (order
+                                                       free) and 0 slots released.
+Release of a QPN that is not in the cache              Nothing changes. ``RELEASE`` reads found 0 and 0
+                                                       slots released.
+Release while ``CONTROL.enable`` is 0                  Served as when enabled.
+Core reset during a ``RELEASE`` write                  The write completes with ``PSLVERR``. The core reset
+                                                       clears every read, so the outcome is the same
+                                                       whether the release was applied or not.
+APB reset during a ``RELEASE`` write                   The access is abandoned. The release is applied once
+                                                       or not at all. An applied release shows in
+                                                       ``RELEASE`` as any release does, and one that was not
+                                                       applied leaves ``RELEASE`` as the one before set it.
 =====================================================  =========================================================
 
 6 Registers
@@ -240,6 +300,10 @@ Offset   Name          Access  Reset       Contents
                                            writing 1 clears every counter, reads 0
 0x014    STATUS        RO                  Bit 0 fetch outstanding. Bit 1 post waiting.
                                            Bits 11:8 ``SLOTS``
+0x018    RELEASE       RW      0           Write: bits 23:0 give the QPN to release, other bits
+                                           and ``apb_pstrb`` are ignored (section 4.2). Read:
+                                           bits 23:0 QPN of the last release, bits 27:24 slots
+                                           it released, bit 31 the queue pair was in the cache
 0x020    DESCRIPTORS   RO      0           Descriptors sent
 0x024    MISSES        RO      0           Descriptors with ``miss``
 0x028    DUPLICATES    RO      0           Descriptors with ``duplicate``
@@ -251,6 +315,7 @@ Offset   Name          Access  Reset       Contents
 =======  ============  ======  ==========  =====================================================
 
 The counters are 32 bits and wrap. ``apb_pstrb`` selects the bytes written in ``SCRATCH`` and ``CONTROL``.
+A write to ``RELEASE`` waits for the release and its hold before it completes.
 ``apb_pprot`` is ignored. A write to a read-only register, and any access to an address not in the table,
 completes with ``PSLVERR`` and changes nothing. Read data is 0 on every access that ends with ``PSLVERR``.
 A counter increments in the cycle its event leaves the block, and a read returns a value taken in the core
@@ -275,6 +340,8 @@ Outstanding fetch           Cancelled, its refill as section 5 says           Un
 ``desc_valid``              0                                                 Unchanged
 ``ctx_out_valid``           0, a beat not yet taken is withdrawn              Unchanged
 ``CONTROL``, counters       Reset values                                      Unchanged
+``RELEASE``                 Reset value                                       Unchanged
+Release in progress         Cancelled                                         Completes in the core
 ``SCRATCH``                 Unchanged                                         0
 APB access to core regs     Completes at once with ``PSLVERR``                Not possible, ``apb_pready`` is 0
 Access in flight            Completes with ``PSLVERR``, a write is lost       Abandoned, never replayed

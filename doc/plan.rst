@@ -122,8 +122,15 @@ the duplicate flag.
 The count banks are read at the edge that closes t+4 and written at the edge that closes t+6. A header that enters
 exactly two cycles after another reads its count at the same edge as the other's write, and so gets the old
 value. The update therefore keeps its result, line and slot in a forward register for one cycle, and the later
-header takes the forwarded value in t+5 when line and slot match. The forward is valid for that one edge and is
-cleared by any allocator count write. A header three cycles behind reads the written value from the bank.
+header takes the forwarded value in t+5 when line and slot match. A header three cycles behind reads the written
+value from the bank.
+
+The forward is valid for exactly the one edge after the write and is not cleared by an allocator count write. An
+allocator write in the forward's cycle always goes to another slot, because the allocator can only take a slot that
+is neither live nor held, and the forwarded slot was live when its header read the masks four edges before that
+write. If it has since completed or been released, it is held for 8 cycles. Clearing the forward on such a write
+would lose the landed bytes of the later header. The count write port itself is arbitrated on its own (section 4.2),
+so the allocator never writes a count in the cycle of a header's update.
 
 The update, its length compare and the forward complete in one cycle and are not pipelined. A header with
 ``offset * MTU + bytes > length`` or ``count + bytes > length`` is flagged as an overrun and writes nothing.
@@ -133,7 +140,8 @@ The update, its length compare and the forward complete in one cycle and are not
 
 A header whose new count equals the length retires its read. At the edge that closes its t+6 the slot's live bit
 is cleared and the slot enters the hold list for the next 8 cycles. A held slot is not given to a new read, so a
-header already in flight never updates a reused slot. The held mask of a line is read with its live mask.
+header already in flight never updates a reused slot. The held mask of a line is read with its live mask. The
+slots cleared by a release are held in the same way (section 4.3).
 
 4 Allocation and line management
 --------------------------------
@@ -150,23 +158,63 @@ rises in that same cycle. If no slot is free the allocator waits with ``post_rea
 4.2 Line manager
 ~~~~~~~~~~~~~~~~
 
-On a post miss the line manager chooses a victim in the set: the lowest invalid way, or else the least recently
-used way with an empty live mask. If every way holds live reads, the post waits until one retires. For a valid
-victim it reads word 3 and sends a writeback beat, and then it sends a fetch beat. No writeback leaves for an
-invalid way. When the refill beat returns with the fetched QPN, it writes the tag, word 3 and the valid bit, and
-the allocator repeats its tag read. LRU is kept per set as a full order of the four ways, and a way becomes the
-most recent when a read is posted to it.
+On a post miss the line manager chooses a victim in the set: the lowest invalid way, or else the least recently used
+way with an empty live mask. If every way holds live reads, the post waits until one retires or is released. For a
+valid victim it reads word 3 and sends a writeback beat, and then it sends a fetch beat. No writeback leaves for an
+invalid way. When the refill beat returns with the fetched QPN, it writes the tag, word 3 and the valid bit, and the
+allocator repeats its tag read. LRU is kept per set as a full order of the four ways, and a way becomes the most
+recent when a read is posted to it.
 
-The line manager also arbitrates every macro port. The lookup always wins: it claims the tag banks when R1 holds
-a header, the line banks when R3 does, the landing banks when R4 does, and the count write port when R6 does. The
+The line manager also arbitrates every macro port. The lookup always wins: it claims the tag banks when R1 holds a
+header, the line banks when R3 does, the landing banks when R4 does, and the count write port when R6 does. The
 claims are flip-flop outputs. Refill writes and allocator accesses use the cycles that the lookup does not claim.
+Each kind of bank is arbitrated on its own. In particular the write port of the count banks, shared by all of them,
+is granted to the allocator only when R6 is empty, whatever the line and slot of the header in R6, so the
+allocator's zero count and a header's update never meet at one edge. The allocator's landing write in that same
+cycle goes ahead, because the landing banks are claimed in t+4 only. The allocator makes a slot live only after all
+three of its writes have been granted, so the slot of a deferred zero count is never seen by a header.
 
-4.3 Protocol checks
+4.3 Release
+~~~~~~~~~~~
+
+A write of a QPN to ``RELEASE`` frees every live slot of that queue pair. The core side of the register crossing
+starts the release engine in the line manager and acknowledges the write only when the engine is idle again. The
+engine takes the steps in the table below, one per cycle unless it must wait.
+
+=========  ===============================================================  =======================================
+Step       Work                                                             Waits for
+=========  ===============================================================  =======================================
+Tag        Tag banks and valid bits of the QPN's set read, and the live     A cycle with no header in R1, no
+           bits of the set's four lines read through the early live read    allocator tag read and no refill tag
+                                                                            write
+Compare    Four tag compares with the valid bits give the way
+Mask       Live bits of the matched line captured as the release mask.
+           The allocator skips this cycle, because the early read holds
+           the release's set
+Clear      Live bits of the mask cleared at one set write, and the mask     A retire clear or a post's live write
+           held from that edge                                              at the same edge
+Hold       8 cycles with the mask in the held masks of the lookup and the
+           allocator
+=========  ===============================================================  =======================================
+
+A QPN not in the cache, or a line with no live slot, ends the release after the mask step. The set write ranks
+below a retire clear and a post's live write and above a refill's valid write, so it waits at most three edges.
+The release never delays a header, because its tag and live reads use cycles in which no header is in R1, and
+the lookup never uses the early live read two cycles after such a cycle.
+
+A header that read the masks before the clear edge still hits, and it can update the count or complete the read
+up to three edges after the clear. The hold keeps the slot from a new read for 8 cycles, longer than that window,
+so the late update never reaches a reused slot. The released line keeps its valid bit and context word and can
+be chosen as a victim during the hold, and its held slots keep their hold through the refill, as retired slots
+do. A post's live write that lands after the mask is captured is not in the mask and is kept.
+
+4.4 Protocol checks
 ~~~~~~~~~~~~~~~~~~~
 
-The message protocol and the pipeline's read-then-write of line state were model-checked before the line
-manager's RTL was written. The models, their sizes and their results are in the orc_cache protocol models
-document.
+The message protocol and the pipeline's read-then-write of line state were model-checked before the line manager's
+RTL was written. The models, their sizes and their results are in the orc_cache protocol models document. The
+message model also carries the release by QPN, as one more message that abandons the reads of a queue pair after one
+of them has lost a response.
 
 5 Clocks, resets and modes
 --------------------------
@@ -196,6 +244,19 @@ domain. Both halves of every crossing are reset when either domain is, so no hel
 core is in reset, APB accesses to core registers complete at once with PSLVERR. ``apb_pready`` stays low while
 the synchronized APB reset is asserted.
 
+The interface's minimum pulse of three ``apb_clk`` cycles (30 ns) on either pin is what guarantees this at any
+phase. Take a pulse on ``rst_n`` or ``apb_rst_n`` alone that falls at time f and rises at f + 30 ns. In ``clk`` the
+pin's synchronizer asserts its output within two edges, about f + 2.4 ns, so the core half (request synchronizer and
+acknowledge toggle) is held clear from then on. In ``apb_clk`` the first edge that samples the pin low comes no
+later than f + 10 ns, the synchronizer output follows one edge later, and the APB half (request toggle and
+acknowledge synchronizer) is cleared at the next edge, no later than f + 30 ns. On release, the ``clk`` synchronizer
+first samples the pin high after f + 30 ns and drops its output one edge later, so the core half samples the request
+toggle again no earlier than f + 30 ns + 2 x 1.176 ns. At that time the toggle is already clear, and it stays clear
+until the APB half is released at f + 40 to 50 ns, after which the acknowledge synchronizer samples a clear toggle.
+Both halves are therefore cleared before either is released, with a margin of two ``clk`` cycles. A pulse shorter
+than about 27.6 ns can release the core half while an old request toggle is still set, and that request is then
+performed a second time.
+
 5.3 Crossings
 ~~~~~~~~~~~~~
 
@@ -203,7 +264,8 @@ An APB access to a core register crosses by a toggle handshake. The APB side hol
 stable, then toggles a request. The request passes two synchronizer flops into ``clk``. The core side sees the
 toggle, performs the access, holds the read data stable and toggles an acknowledge, which passes two synchronizer
 flops back to ``apb_clk``. The access then completes. The synchronized core reset ends a waiting access with
-PSLVERR.
+PSLVERR. A write to ``RELEASE`` holds the acknowledge until the release engine is idle again (section 4.3). A new
+release starts only when the engine is idle, because an APB reset can end the access while the engine still runs.
 
 5.4 Scan
 ~~~~~~~~
@@ -235,7 +297,11 @@ Signal                   From                 Width       Meaning
 ``retire_valid``         address              1           The read completed at this edge
 ``retire_line``          address              8           Its line
 ``retire_slot``          address              3           Its slot
-``allocator_count``      allocator            1           An allocator count write this cycle
+``release_start``        registers            1           A release starts at this edge
+``release_qpn``          registers            24          QPN of the release
+``release_busy``         line manager         1           A release or its hold is in progress
+``release_found``        line manager         1           The last release found its queue pair
+``release_count``        line manager         4           Slots freed by the last release
 ``events``               lookup, address,     8           One-cycle pulses for the counters
                          line manager
 ``post_enable``          registers            1           ``CONTROL.enable`` in the core domain
@@ -344,6 +410,47 @@ The closed-form model misses current crowding at the macros' M4 supply pins. Ope
 placed design (SS, the specified macro powers, 0.2 input activity) read 15.5 mV (2.5%) at the tag banks with M6 at
 5.4 um, and 10.6 mV (1.7%) with M6 at 2.7 um. The count banks then read 8.2 mV, the 256x128 row 2.2 mV and the
 logic 6.2 mV. These are estimates of the flow, and the sign-off IR check stands over them.
+
+7.4 Clock tree
+~~~~~~~~~~~~~~
+
+The tree of each clock is built by OpenROAD's builder from the placed design and then shaped by the flow
+(``flow/cts.tcl``, settings in ``flow/orc_cache/cts.tcl``). Its parts are listed in the table below.
+
+==========================  =============================================================================
+Part                        Choice
+==========================  =============================================================================
+Buffers                     ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, root ``BUFx16f``
+Wire estimate               M5 resistance and capacitance, where the platform's default takes a much
+                            higher resistance
+Clock gates                 A gate of more than 48 registers is split by location into clones, since a
+                            wide gated branch gets up to 150 ps of skew from the builder
+Balance                     Leaf drivers that arrive early against the 75th percentile of their clock's
+                            register arrival at SS get ``BUFx2`` delay buffers at their input, up to 4 passes
+Macro clocks                Taken off the builder's macro tree and hung on the ungated register tree by one
+                            ``BUFx12f`` for each cluster of pins within 25 um, padded to a target
+Trunk rule                  Nets that drive only buffers and gates take double spacing on M4 to M7 at the
+                            default width
+==========================  =============================================================================
+
+Each macro input needs 55 ps of hold at FF, and a flop next to it launches 29 ps after its clock, so the range
+and landing banks are clocked 40 ps ahead of the mean arrival of the registers that drive them at FF (29 ps plus
+11 ps of local skew). Their read stages gain the same time. The tag banks hold with 45 ps to spare and take no
+offset. The count banks are clocked no earlier than the latest register that drives them at SS, because the
+byte-count loop ends at their write data and must keep its 118 ps. Inputs that then miss hold get buffers.
+
+Port budgets count from the mean register arrival, so the constraints are read again once the tree is built,
+and then timing is repaired at both corners. ``scan_en`` is left free in the flow, so that shift paths get hold
+repair too. Its setup belongs to shift mode at 10 ns and is not repaired at 850 MHz.
+
+7.5 Routing
+~~~~~~~~~~~
+
+Signals and clocks are routed on M2 to M7. The global router holds back 50% of the M2 tracks, 30% on M3, 25%
+on M4 and 20% above, since M2 carries the cells' pin access. Timing is repaired again on the global route's
+parasitics, and fill and decap cells of each cell's own Vt are placed before detailed routing, so that the router
+sees every cell. The technology LEF has no antenna rules, so the antenna check of each routing stage reads zero
+by construction and a violation would mean a changed kit.
 
 8 Timing
 --------

@@ -1,5 +1,5 @@
 -- ==============================================================================
--- messages.m : posts, context link, headers and retires of one set
+-- messages.m : posts, context link, headers, retires and releases of one set
 -- ==============================================================================
 
 -- ------------------------------------------------------------------------------
@@ -19,11 +19,16 @@ const
   IN_DEPTH    : 2;
   AHEAD       : 2;
   RESETS      : 3;
+  LOSSES      : 1;
 
 -- The interface requires a post that is offered and not yet taken to stay
 -- offered through a core reset. Set true to let the send engine withdraw it,
 -- which gives the stale-refill counterexample of the protocol models record.
   WITHDRAW    : false;
+
+-- Software releases a queue pair once one of its reads has lost a response.
+-- Set false to leave such a read live for ever, which blocks its line.
+  RELEASE     : true;
 
 type
   Qpn         : scalarset(QPNS);
@@ -61,6 +66,7 @@ type
     qpn       : Qpn;
     unsent    : Packets;
     left      : Packets;
+    lost      : boolean;
     way       : Way;
     slot      : Slot;
   end;
@@ -98,6 +104,7 @@ var
   outbound    : record count: 0..OUT_DEPTH; beat: array [OutIndex] of OutBeat; end;
   inbound     : record count: 0..IN_DEPTH; beat: array [InIndex] of InBeat; end;
   resets_left : 0..RESETS;
+  losses_left : 0..LOSSES;
 
 -- ------------------------------------------------------------------------------
 -- Helpers
@@ -254,6 +261,7 @@ begin
   undefine reads[r].qpn;
   undefine reads[r].unsent;
   undefine reads[r].left;
+  undefine reads[r].lost;
   undefine reads[r].way;
   undefine reads[r].slot;
 end;
@@ -336,6 +344,7 @@ begin
   inbound.count := 0;
   undefine inbound.beat;
   resets_left := RESETS;
+  losses_left := LOSSES;
 end;
 
 -- A reset in the first state changes nothing but the budget, so every state
@@ -366,6 +375,7 @@ ruleset r: ReadId; q: Qpn; n: 1..PACKETS do
     reads[r].qpn    := q;
     reads[r].unsent := n;
     reads[r].left   := n;
+    reads[r].lost   := false;
   end;
 end;
 
@@ -559,6 +569,18 @@ ruleset r: ReadId; h: Header do
   end;
 end;
 
+-- A lost response leaves its read short of its length for ever.
+ruleset r: ReadId do
+  rule "response lost"
+    reads[r].phase = Open & reads[r].unsent > 0 & losses_left > 0
+  ==>
+  begin
+    reads[r].unsent := reads[r].unsent - 1;
+    reads[r].lost   := true;
+    losses_left     := losses_left - 1;
+  end;
+end;
+
 ruleset r: ReadId do
   rule "header of an open read misses"
     reads[r].phase = Open & reads[r].unsent > 0 & !finds_slot(r)
@@ -595,11 +617,53 @@ ruleset h: Header do
     free_lookup(h);
   end;
 
+  -- A header that read the masks before a release lands in the held slot.
+  rule "count write to a released slot"
+    lookup[h].busy & !owns_slot(h)
+    & slots[lookup[h].way][lookup[h].slot].held & slots[lookup[h].way][lookup[h].slot].wait[h]
+  ==>
+  begin
+    free_lookup(h);
+  end;
+
   rule "count write to a slot the header does not own"
     lookup[h].busy & !owns_slot(h)
+    & !(slots[lookup[h].way][lookup[h].slot].held & slots[lookup[h].way][lookup[h].slot].wait[h])
   ==>
   begin
     error "header updates a slot it does not own";
+  end;
+end;
+
+-- ------------------------------------------------------------------------------
+-- Release
+-- ------------------------------------------------------------------------------
+
+-- Every live slot of the queue pair is cleared and held while a header that
+-- may have read it is in flight. Its reads are abandoned.
+ruleset q: Qpn do
+  rule "release"
+    RELEASE & way_of(q) != WAYS
+    & exists r: ReadId do reads[r].phase = Open & reads[r].qpn = q & reads[r].lost end
+  ==>
+  var w: Way;
+  begin
+    w := way_of(q);
+    for s: Slot do
+      if slots[w][s].live then
+        free_read(slots[w][s].read);
+        slots[w][s].live := false;
+        slots[w][s].held := exists g: Header do lookup[g].busy end;
+        undefine slots[w][s].read;
+        for g: Header do
+          slots[w][s].wait[g] := lookup[g].busy;
+        end;
+        cover "release with a header of the read in flight"
+          exists g: Header do lookup[g].busy & lookup[g].way = w & lookup[g].slot = s end;
+      end;
+    end;
+    cover "release frees a post stalled on a full set"
+      exists r: ReadId do posting(r) & way_of(reads[r].qpn) = WAYS end;
   end;
 end;
 

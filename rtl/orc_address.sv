@@ -22,7 +22,6 @@ module orc_address #(
   input  logic [127:0]     match_landing,
   input  logic [31:0]      match_count,
 
-  input  logic             allocator_count,
   output logic             count_claim,
   output logic [SLOTS-1:0] count_write,
   output logic [7:0]       count_line,
@@ -203,13 +202,14 @@ module orc_address #(
   assign retire_line  = r6_line;
   assign retire_slot  = r6_slot;
 
-  // The forward serves only the header two cycles behind, which read the bank
-  // at the edge of this write and so got the old count.
+  // The forward serves only the header two cycles behind, which read the bank at the
+  // edge of this write and so got the old count. No allocator write can meet it: the
+  // count port is claimed in this cycle, and the slot stays live or held past the next edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       forward_valid <= 1'b0;
     end else begin
-      forward_valid <= count_update & ~allocator_count;
+      forward_valid <= count_update;
     end
   end
 

@@ -35,7 +35,6 @@ module orc_allocator #(
   input  logic                   landing_write_grant,
   output logic                   count_write_request,
   input  logic                   count_write_grant,
-  output logic                   allocator_count,
   output logic [511:0]           allocator_line_data,
   output logic [127:0]           allocator_landing_data,
 
@@ -288,12 +287,14 @@ module orc_allocator #(
   assign line_write_request    = (state == WRITE) & ~line_done;
   assign landing_write_request = slot_writes & ~landing_done;
   assign count_write_request   = slot_writes & ~count_done;
-  assign allocator_count       = count_write_grant;
 
   assign allocator_qpn = qpn;
 
   // The ready cycle is the one in which the slot becomes live, and no port takes a post in reset.
   assign post_ready = (state == READY) & ~reset;
-  assign commit     = post_ready & post_valid;
+  // post_valid stays high until post_ready by the interface's rule, so the
+  // handshake is taken from the state alone. This keeps the post port's late
+  // input off the enables of the set-state clock gates.
+  assign commit     = post_ready;
 
 endmodule

@@ -27,11 +27,18 @@ module orc_apb_regs #(
   input  logic [7:0]  events,
   input  logic        fetch_outstanding,
   input  logic        post_waiting,
-  output logic        post_enable
+  output logic        post_enable,
+
+  output logic        release_start,
+  output logic [23:0] release_qpn,
+  input  logic        release_busy,
+  input  logic        release_found,
+  input  logic [3:0]  release_count
 );
 
   localparam logic [31:0] IDENTIFIER    = 32'h4F52_4301;
   localparam logic [3:0]  CONTROL_INDEX = 4'h4;
+  localparam logic [3:0]  RELEASE_INDEX = 4'h6;
 
   logic apb_crossing_reset;
   logic core_crossing_reset;
@@ -48,6 +55,7 @@ module orc_apb_regs #(
   logic address_scratch;
   logic address_control;
   logic address_status;
+  logic address_release;
   logic address_counter;
   logic address_core;
   logic address_known;
@@ -65,8 +73,9 @@ module orc_apb_regs #(
   assign address_scratch   = apb_paddr == 12'h004;
   assign address_control   = apb_paddr == 12'h010;
   assign address_status    = apb_paddr == 12'h014;
+  assign address_release   = apb_paddr == 12'h018;
   assign address_counter   = (apb_paddr[11:5] == 7'h01) & (apb_paddr[1:0] == 2'b00);
-  assign address_core      = address_control | address_status | address_counter;
+  assign address_core      = address_control | address_status | address_release | address_counter;
   assign address_known     = address_id | address_scratch | address_core;
   assign address_read_only = address_id | address_status | address_counter;
 
@@ -86,13 +95,13 @@ module orc_apb_regs #(
   // APB domain: request half of the crossing
   // ---------------------------------------------------------------------------
 
-  logic       request_toggle;
-  logic       request_write;
-  logic       request_strobe;
-  logic [3:0] request_index;
-  logic [1:0] request_data;
-  logic       acknowledge_toggle;
-  logic       acknowledge_sync;
+  logic        request_toggle;
+  logic        request_write;
+  logic        request_strobe;
+  logic [3:0]  request_index;
+  logic [23:0] request_data;
+  logic        acknowledge_toggle;
+  logic        acknowledge_sync;
 
   always_ff @(posedge apb_clk) begin
     if (apb_crossing_reset) begin
@@ -108,7 +117,7 @@ module orc_apb_regs #(
       request_write  <= apb_pwrite;
       request_strobe <= apb_pstrb[0];
       request_index  <= apb_paddr[5:2];
-      request_data   <= apb_pwdata[1:0];
+      request_data   <= apb_pwdata[23:0];
     end
   end
 
@@ -193,6 +202,9 @@ module orc_apb_regs #(
   logic request_sync;
   logic perform;
   logic control_write;
+  logic release_write;
+  logic release_started;
+  logic acknowledge;
 
   orc_sync u_request_sync (
     .clock    (clk),
@@ -203,12 +215,20 @@ module orc_apb_regs #(
 
   assign perform       = request_sync ^ acknowledge_toggle;
   assign control_write = perform & request_write & request_strobe & (request_index == CONTROL_INDEX);
+  assign release_write = perform & request_write & (request_index == RELEASE_INDEX);
+
+  // A release write is acknowledged once the release and its hold are over. It starts only
+  // when no release runs, since one may still run in the core after an APB reset.
+  assign release_start = release_write & ~release_started & ~release_busy;
+  assign acknowledge   = perform & (~release_write | (release_started & ~release_busy));
 
   always_ff @(posedge clk) begin
     if (core_crossing_reset) begin
       acknowledge_toggle <= 1'b0;
+      release_started    <= 1'b0;
     end else begin
-      acknowledge_toggle <= request_sync;
+      acknowledge_toggle <= acknowledge_toggle ^ acknowledge;
+      release_started    <= (release_started | release_start) & ~acknowledge;
     end
   end
 
@@ -230,6 +250,15 @@ module orc_apb_regs #(
   end
 
   assign post_enable = enable;
+
+  // QPN of the last release
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_qpn <= 24'd0;
+    end else if (release_start) begin
+      release_qpn <= request_data;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Core domain: event counters
@@ -264,13 +293,22 @@ module orc_apb_regs #(
 
   logic [31:0] status;
   logic [31:0] control;
+  logic [31:0] release_word;
   logic [31:0] read_value;
   logic        hold_clock;
 
-  assign control = {31'd0, enable};
-  assign status  = {20'd0, 4'(SLOTS), 6'd0, post_waiting, fetch_outstanding};
+  assign control      = {31'd0, enable};
+  assign status       = {20'd0, 4'(SLOTS), 6'd0, post_waiting, fetch_outstanding};
+  assign release_word = {release_found, 3'd0, release_count, release_qpn};
 
-  assign read_value = request_index[3] ? counter[request_index[2:0]] : (request_index[0] ? status : control);
+  always_comb begin
+    case ({request_index[3], request_index[1:0]})
+      3'b001:  read_value = status;
+      3'b010:  read_value = release_word;
+      3'b000:  read_value = control;
+      default: read_value = counter[request_index[2:0]];
+    endcase
+  end
 
   orc_clock_gate u_hold_gate (
     .clock       (clk),

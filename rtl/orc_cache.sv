@@ -118,7 +118,6 @@ module orc_cache #(
   logic                 retire_valid;
   logic [7:0]           retire_line;
   logic [2:0]           retire_slot;
-  logic                 allocator_count;
 
   // events and control
   logic [6:0]           datapath_events;
@@ -229,7 +228,6 @@ module orc_cache #(
     .match_opcode      (match_opcode),
     .match_landing     (match_landing),
     .match_count       (match_count),
-    .allocator_count   (allocator_count),
     .count_claim       (count_claim),
     .count_write       (count_write),
     .count_line        (count_line),
@@ -266,6 +264,11 @@ module orc_cache #(
   logic                 count_write_grant;
   logic                 commit;
   logic                 fetch_outstanding;
+  logic                 release_start;
+  logic [23:0]          release_qpn;
+  logic                 release_busy;
+  logic                 release_found;
+  logic [3:0]           release_count;
 
   orc_allocator #(
     .SLOTS (SLOTS)
@@ -295,7 +298,6 @@ module orc_cache #(
     .landing_write_grant    (landing_write_grant),
     .count_write_request    (count_write_request),
     .count_write_grant      (count_write_grant),
-    .allocator_count        (allocator_count),
     .allocator_line_data    (allocator_line_data),
     .allocator_landing_data (allocator_landing_data),
     .allocator_qpn          (allocator_qpn),
@@ -345,6 +347,12 @@ module orc_cache #(
     .allocator_line_data    (allocator_line_data),
     .allocator_landing_data (allocator_landing_data),
     .commit                 (commit),
+    .release_start          (release_start),
+    .release_qpn            (release_qpn),
+    .release_busy           (release_busy),
+    .release_found          (release_found),
+    .release_count          (release_count),
+    .tag_read_data          (tag_read_data),
     .line_read_data         (line_read_data),
     .ctx_out_valid          (ctx_out_valid),
     .ctx_out_ready          (ctx_out_ready),
@@ -394,7 +402,12 @@ module orc_cache #(
     .events            (events),
     .fetch_outstanding (fetch_outstanding),
     .post_waiting      (post_valid),
-    .post_enable       (post_enable)
+    .post_enable       (post_enable),
+    .release_start     (release_start),
+    .release_qpn       (release_qpn),
+    .release_busy      (release_busy),
+    .release_found     (release_found),
+    .release_count     (release_count)
   );
 
   // ---------------------------------------------------------------------------

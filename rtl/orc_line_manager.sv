@@ -47,6 +47,13 @@ module orc_line_manager #(
   input  logic [127:0]         allocator_landing_data,
   input  logic                 commit,
 
+  input  logic                 release_start,
+  input  logic [23:0]          release_qpn,
+  output logic                 release_busy,
+  output logic                 release_found,
+  output logic [3:0]           release_count,
+
+  input  logic [4*28-1:0]      tag_read_data,
   input  logic [511:0]         line_read_data,
 
   output logic                 ctx_out_valid,
@@ -100,6 +107,40 @@ module orc_line_manager #(
   assign control_line = {set, control_way};
 
   // ---------------------------------------------------------------------------
+  // Release by QPN
+  // ---------------------------------------------------------------------------
+
+  // A release reads the tag banks and the live bits of its set in a cycle that neither the
+  // lookup nor the allocator claims, clears the live slots of its line at one set write and
+  // holds them for 8 cycles.
+  typedef enum logic [2:0] {
+    RELEASE_IDLE,
+    RELEASE_TAG,
+    RELEASE_COMPARE,
+    RELEASE_MASK,
+    RELEASE_CLEAR,
+    RELEASE_HOLD
+  } release_state_type;
+
+  release_state_type release_state;
+
+  logic             release_tag_grant;
+  logic             release_live_read;
+  logic             release_clear;
+  logic [5:0]       release_set;
+  logic [1:0]       release_way;
+  logic [7:0]       release_line;
+  logic [SLOTS-1:0] release_mask;
+  logic [2:0]       release_hold_count;
+  logic [3:0]       way_match;
+  logic [3:0]       mask_count;
+  logic [SLOTS-1:0] release_live;
+
+  assign release_set  = release_qpn[5:0];
+  assign release_line = {release_set, release_way};
+  assign release_busy = release_state != RELEASE_IDLE;
+
+  // ---------------------------------------------------------------------------
   // Completion hold list
   // ---------------------------------------------------------------------------
 
@@ -151,8 +192,8 @@ module orc_line_manager #(
   // ---------------------------------------------------------------------------
 
   // At most one set is written per edge: the clear of a retired slot, else the live bit and
-  // LRU order of a post, else the valid bit of a refill. A post that meets a clear is made live
-  // one edge later, because retires are two cycles apart.
+  // LRU order of a post, else the clear of a release, else the valid bit of a refill. A post
+  // that meets a clear is made live one edge later, because retires are two cycles apart.
   logic                  clear;
   logic                  live_pending;
   logic                  live_write;
@@ -167,10 +208,11 @@ module orc_line_manager #(
   logic [5:0]            order_set;
 
   assign clear       = hold_valid[0];
-  assign live_write  = (commit | live_pending) & ~clear & ~reset;
-  assign valid_write = valid_request & ~clear & ~reset;
-  assign set_write   = clear | live_write | valid_write;
-  assign write_set   = clear ? hold_line[0][7:2] : set;
+  assign live_write    = (commit | live_pending) & ~clear & ~reset;
+  assign release_clear = (release_state == RELEASE_CLEAR) & ~clear & ~commit & ~live_pending & ~reset;
+  assign valid_write   = valid_request & ~clear & ~release_clear & ~reset;
+  assign set_write     = clear | live_write | release_clear | valid_write;
+  assign write_set     = clear ? hold_line[0][7:2] : (release_clear ? release_set : set);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -182,7 +224,8 @@ module orc_line_manager #(
 
   for (genvar index = 0; index < 4; index++) begin : way_vectors
     for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_vectors
-      assign live_keep[index][slot] = ~reset & ~(clear & (hold_line[0][1:0] == 2'(index)) & (hold_slot[0] == 3'(slot)));
+      assign live_keep[index][slot] = ~reset & ~(clear & (hold_line[0][1:0] == 2'(index)) & (hold_slot[0] == 3'(slot)))
+                                    & ~(release_clear & (release_way == 2'(index)) & release_mask[slot]);
       assign live_set[index][slot]  = live_write & (allocator_way == 2'(index)) & (allocator_slot == 3'(slot));
     end
     assign valid_set_bits[index] = valid_write & (way == 2'(index));
@@ -242,17 +285,23 @@ module orc_line_manager #(
   // ---------------------------------------------------------------------------
 
   // The valid bits are read one cycle ahead, in the cycle of the tag read that they qualify:
-  // the lookup's set when it claims the tag banks, else the post's set. A valid bit set at the
-  // edge after the read belongs to a line with no live slot yet, so a header then misses anyway.
+  // the lookup's set when it claims the tag banks, the release's set in its tag read, else the
+  // post's set. A valid bit set at the edge after the read belongs to a line with no live slot
+  // yet, so a header then misses anyway.
+  logic [5:0] read_set;
+
+  assign read_set = tag_claim ? tag_set : (release_tag_grant ? release_set : set);
+
   always_ff @(posedge clk) begin
-    way_valid <= valid[tag_claim ? tag_set : set];
+    way_valid <= valid[read_set];
   end
 
   // The live bits of a set's four lines are read one cycle ahead, from the lookup's set when
   // it claims the line banks next cycle, else from the post's set. Its set is chosen one more
   // cycle ahead, when R1 holds the header, because R1 reaches R3 two cycles after its tag claim.
-  // A write at the edge after the read is covered by the masks below: a cleared slot is held,
-  // and a slot made live is still hidden as recent.
+  // A release takes the same read with its tag read, and the allocator skips the cycle that
+  // carries it. A write at the edge after the read is covered by the masks below: a cleared
+  // slot is held, and a slot made live is still hidden as recent.
   logic [5:0]            early_set;
   logic [63:0]           set_select;
   logic [3:0][SLOTS-1:0] early_live;
@@ -260,7 +309,7 @@ module orc_line_manager #(
   logic [5:0]            set_order_read;
 
   always_ff @(posedge clk) begin
-    early_set <= tag_claim ? tag_set : set;
+    early_set <= read_set;
   end
 
   for (genvar index = 0; index < 64; index++) begin : set_decode
@@ -286,8 +335,8 @@ module orc_line_manager #(
   logic [1:0]       mask_way;
 
   always_comb begin
-    held_lookup  = '0;
-    held_control = '0;
+    held_lookup  = release_mask & {SLOTS{(release_state == RELEASE_HOLD) & (release_line == line_index)}};
+    held_control = release_mask & {SLOTS{(release_state == RELEASE_HOLD) & (release_line == control_line)}};
     for (int stage = 0; stage < 8; stage++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (hold_valid[stage] & (hold_line[stage] == line_index) & (hold_slot[stage] == 3'(slot))) begin
@@ -347,7 +396,7 @@ module orc_line_manager #(
   // A line with a live slot is never a victim, and held slots keep their hold through a refill.
   // In a cycle without a line claim the early read holds the four lines of the post's set. A
   // slot cleared at the last edge still counts as live there, which only delays the choice.
-  assign choose = (state == CHOOSE) & ~line_claim;
+  assign choose = (state == CHOOSE) & ~line_claim & ~release_live_read;
 
   for (genvar index = 0; index < 4; index++) begin : line_busy
     assign busy[index] = |set_live_read[index];
@@ -512,6 +561,91 @@ module orc_line_manager #(
   end
 
   // ---------------------------------------------------------------------------
+  // Release engine
+  // ---------------------------------------------------------------------------
+
+  // The release reads the tag banks after the lookup, the allocator and the refill.
+  assign release_tag_grant = (release_state == RELEASE_TAG) & ~tag_claim & ~tag_request & ~refill_tag_request;
+
+  for (genvar index = 0; index < 4; index++) begin : release_compare
+    assign way_match[index] = way_valid[index] & (tag_read_data[28*index +: 18] == release_qpn[23:6]);
+  end
+
+  // released slots
+  assign release_live = set_live_read[release_way];
+
+  always_comb begin
+    mask_count = 4'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      mask_count = mask_count + {3'd0, release_live[slot]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_state     <= RELEASE_IDLE;
+      release_live_read <= 1'b0;
+      release_found     <= 1'b0;
+      release_count     <= 4'd0;
+    end else begin
+      release_live_read <= (release_state == RELEASE_COMPARE);
+      case (release_state)
+        RELEASE_IDLE: begin
+          if (release_start) begin
+            release_state <= RELEASE_TAG;
+            release_found <= 1'b0;
+            release_count <= 4'd0;
+          end
+        end
+        RELEASE_TAG: begin
+          if (release_tag_grant) begin
+            release_state <= RELEASE_COMPARE;
+          end
+        end
+        RELEASE_COMPARE: begin
+          release_state <= RELEASE_MASK;
+          release_found <= |way_match;
+        end
+        RELEASE_MASK: begin
+          release_count <= mask_count & {4{release_found}};
+          if (release_found & |release_live) begin
+            release_state <= RELEASE_CLEAR;
+          end else begin
+            release_state <= RELEASE_IDLE;
+          end
+        end
+        RELEASE_CLEAR: begin
+          if (release_clear) begin
+            release_state <= RELEASE_HOLD;
+          end
+        end
+        RELEASE_HOLD: begin
+          if (release_hold_count == 3'd7) begin
+            release_state <= RELEASE_IDLE;
+          end
+        end
+        default: release_state <= RELEASE_IDLE;
+      endcase
+    end
+  end
+
+  // matched way, live slots of its line and the hold count
+  always_ff @(posedge clk) begin
+    if (release_state == RELEASE_COMPARE) begin
+      release_way[0] <= way_match[1] | way_match[3];
+      release_way[1] <= way_match[2] | way_match[3];
+    end
+    if (release_state == RELEASE_MASK) begin
+      release_mask <= release_live;
+    end
+    if (release_state == RELEASE_HOLD) begin
+      release_hold_count <= release_hold_count + 3'd1;
+    end else begin
+      release_hold_count <= 3'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Tag banks
   // ---------------------------------------------------------------------------
 
@@ -523,9 +657,9 @@ module orc_line_manager #(
 
   assign tag_grant = tag_request & ~tag_claim;
 
-  assign tag_chip_enable  = {4{tag_claim | tag_grant}} | (victim_select & {4{refill_tag_grant}});
+  assign tag_chip_enable  = {4{tag_claim | tag_grant | release_tag_grant}} | (victim_select & {4{refill_tag_grant}});
   assign tag_write_enable = victim_select & {4{refill_tag_grant}};
-  assign tag_address      = tag_claim ? tag_set : set;
+  assign tag_address      = read_set;
   assign tag_write_data   = {10'd0, allocator_qpn[23:6]};
 
   // ---------------------------------------------------------------------------
@@ -539,7 +673,7 @@ module orc_line_manager #(
   // The victim's context word is read in the cycle that chooses it.
   assign line_way = (state == CHOOSE) ? victim_way : control_way;
 
-  assign line_grant           = line_request & ~line_claim;
+  assign line_grant           = line_request & ~line_claim & ~release_live_read;
   assign line_write_grant     = line_write_request & ~line_claim;
   assign writeback_read_grant = choose & victim_found & victim_valid;
   assign range_access         = line_claim | line_grant | line_write_grant;
