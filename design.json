@@ -50,17 +50,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,apb_reset",
       "+test=full_set",
       "+test=forward",
-      "+test=zero_length",
-      "+test=overrun",
+      "+test=zero_length,overrun",
       "+test=registers",
-      "+test=errors",
+      "+test=errors,models",
       "+test=random +seed=1",
       "+test=random +seed=2 +resets",
-      "+test=models"
+      "+test=count_forward,count_bank",
+      "+test=short_reset",
+      "+test=release"
     ]
   },
   "spec": "doc/plan.rst",

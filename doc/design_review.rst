@@ -8,7 +8,8 @@ The plan was reviewed against the requirements before design work began. The rev
 through it, recomputed its budgets and reported only faults it could show. This document keeps the result. Each
 row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. The status column says whether that test or run has been made, and with what result. Bench results are
-those of ``signoff run --only lock,design,bench,mutants`` on the commit that carries this table.
+those of ``signoff run --only lock,design,bench,coverage,mutants`` on the commit that carries this table. Bench
+tests are named as in ``+test=NAME``, and several tests share one run of ``tb/runs.txt``.
 
 2 Findings
 ----------
@@ -30,33 +31,33 @@ The findings and their coverage are listed in the table below. Bench runs are na
        its headers returned as misses, and the slot allocated afterwards pinned its line.
      - high
      - The post handshake is the commit point. ``post_ready`` rises in the cycle the slot becomes live.
-     - Bench run ``test=full_set``. Murphi message model (headers at any time after the handshake).
+     - Bench test ``full_set``. Murphi message model (headers at any time after the handshake).
      - passes (bench run and model)
    * - DR-2
      - A forwarded count of 4,096 from a completed read served the first header of a new read on the reused
        slot, so every header of the new read overran.
      - high
-     - The forward serves only the header exactly two cycles behind, at that one edge, and any allocator count
-       write clears it.
-     - Bench run ``test=forward`` (two and three cycles apart, reused slot). Murphi pipeline model.
+     - The forward serves only the header exactly two cycles behind, at that one edge. A reused slot cannot
+       meet it, since a completed slot is held for 8 cycles (R2-1).
+     - Bench test ``forward`` (two and three cycles apart, reused slot). Murphi pipeline model.
      - passes (bench run and model)
    * - DR-3
      - A zero-length read had a span of 0, so its one response missed and the slot stayed live forever.
      - high
      - The span is ``max(1, ceil(length / MTU))``.
-     - Bench run ``test=zero_length``.
+     - Bench test ``zero_length``.
      - passes
    * - DR-4
      - Only the total was checked against the length, so a malformed packet landed 548 bytes past the buffer.
      - high
      - End-of-buffer check beside the count compare. A failing header gets ``overrun`` and writes no count.
-     - Bench run ``test=overrun``.
+     - Bench test ``overrun``.
      - passes
    * - DR-5
      - A repeated PSN in mid-read completed a read before all its packets had landed.
      - medium
      - Each response PSN reaches the block at most once, as the interface document states. No bitmap.
-     - Bench run ``test=overrun``, against the stated outcome.
+     - Bench test ``overrun``, against the stated outcome.
      - passes
    * - DR-6
      - After an odd number of APB writes, a core reset alone replayed the last write; an APB reset alone loaded
@@ -64,7 +65,7 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - high
      - Each reset is synchronized into the other domain and resets both halves of every crossing. Core-register
        accesses during core reset end at once with PSLVERR.
-     - Bench runs ``test=core_reset`` and ``test=apb_reset`` (odd and even write counts, access in the first
+     - Bench tests ``core_reset`` and ``apb_reset`` (odd and even write counts, access in the first
        cycle after release).
      - passes
    * - DR-7
@@ -73,15 +74,15 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - medium
      - An invalid way is taken first and sends no writeback. A refill whose QPN is not the outstanding fetch's
        is dropped and counted.
-     - Bench run ``test=core_reset`` (fetch outstanding at reset, slow store, miss in the first cycle after
-       release). Bench run ``test=models``, case 1 (stale refill after core resets).
+     - Bench test ``core_reset`` (fetch outstanding at reset, slow store, miss in the first cycle after
+       release). Bench test ``models``, case 1 (stale refill after core resets).
      - passes
    * - DR-8
      - A write whose setup phase fell in the first cycle after an APB reset completed while the registers were
        still in reset.
      - medium
      - ``apb_pready`` is low while the synchronized APB reset is asserted.
-     - Bench run ``test=apb_reset``.
+     - Bench test ``apb_reset``.
      - passes
    * - DR-9
      - The range-compare stage held the range read, the compare and the wire to the far landing channel, with
@@ -128,10 +129,61 @@ and it was reviewed against the requirements in the same way.
      - high
      - A post that is offered and not yet taken stays offered through a core reset (interface document,
        section 4). Two other fixes were checked in the model, and one of them failed.
-     - ``make model`` (message model). Bench run ``test=models``, case 1.
+     - ``make model`` (message model). Bench test ``models``, case 1.
      - passes
 
-4 Notes
+4 Second review
+---------------
+
+A second review of the plan worked four more cases through it by reading. Each was then tried on the design by
+the test named in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R2-1
+     - The plan cleared the count forward on any allocator count write. At full header rate the allocator's
+       free cycle can zero another line's count exactly when the second of two responses to one read needs the
+       forward, so that read would lose 1,024 bytes and never complete.
+     - high
+     - The plan was wrong about the RTL, whose clear could never act, since the allocator cannot win the count
+       port while R6 is full. The dead term is removed, and the plan now says why no clear is needed.
+     - Bench test ``count_forward``, with a probe build (``make bench-cover``) that confirms the alignment.
+     - passes; the probe saw the forward taken in an allocator count-write cycle four times
+   * - R2-2
+     - A read that never reaches its length (an error response, a last packet that overruns, a lost response)
+       stays live, so its line is never evicted. Four such queue pairs in one set block every later post to the
+       set, and the posts behind them.
+     - high
+     - Queue-pair release by APB (``RELEASE``, interface document section 4.2): the live slots are cleared in
+       one step and held for 8 cycles. Software must release a queue pair after an ``error`` or ``overrun``
+       descriptor. A release started by the block itself on an error is not built.
+     - Bench test ``release``. Murphi message model with lost responses and the release.
+     - passes (bench run); the message model passes with 1,289,257 states and violates progress with the release switched off
+   * - R2-3
+     - A header's count write and the allocator's zero write to the same count bank in one cycle.
+     - medium
+     - None needed. Each count bank's write port goes to the allocator only when R6 is empty, and a slot goes
+       live only after all three allocator writes are done (plan section 4.2).
+     - Bench test ``count_bank``, with a probe build (``make bench-cover``) that confirms the alignment.
+     - passes; the probe saw both writers on one bank in one cycle
+   * - R2-4
+     - A short core reset resets one half of the APB crossing only, and the last write is replayed.
+     - high
+     - None needed for pulses within the interface's minimum of three ``apb_clk`` cycles: both halves are in
+       reset before either is released, with two core cycles to spare (plan sections 5.2 and 5.3). Shorter
+       pulses are outside the contract.
+     - Bench test ``short_reset`` (30 ns pulses of each reset at several phases against ``apb_clk``).
+     - passes; a copy of the RTL without the cross-domain reset fails it
+
+5 Notes
 -------
 
 The notes taken into the plan are listed in the table below.
@@ -150,7 +202,7 @@ The notes taken into the plan are listed in the table below.
      - open, no clock tree yet
    * - Headers one cycle apart
      - The second header is dropped and counted.
-     - Bench run ``test=errors``.
+     - Bench test ``errors``.
      - passes
    * - Don't-use list
      - The flow sets its own list, so scan flops and clock gates can be used.
@@ -161,7 +213,7 @@ The notes taken into the plan are listed in the table below.
      - Cell counts in the run records.
      - 22,619 placed cells without taps (run place-4). Hold buffers not yet in
 
-5 Not adopted
+6 Not adopted
 -------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.

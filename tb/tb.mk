@@ -28,7 +28,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
                -Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj
 
-.PHONY: bench bench-build bench-all bench-runs
+.PHONY: bench bench-build bench-all bench-runs bench-cover latency
 
 # ------------------------------------------------------------------------------
 # Build
@@ -55,6 +55,44 @@ bench: $(BENCH_BINARY)
 
 bench-all: $(BENCH_BINARY)
 	@tb/run_bench.sh $(BENCH_BINARY) $(BENCH_DIR)/logs $(BENCH_PERIOD) tb/runs.txt
+
+# ------------------------------------------------------------------------------
+# Alignment probes
+# ------------------------------------------------------------------------------
+
+# The count-bank runs must each meet an allocator write in one given cycle,
+# which only internal signals show, so their probes have a build of their own
+COVER_BINARY := $(BENCH_DIR)/cover/V$(BENCH_TOP)
+COVER_LOGS   := $(BENCH_DIR)/logs/cover
+
+$(COVER_BINARY): $(BENCH_SOURCES) tb/tb.mk
+	@test -f "$(BENCH_CELLS)" || { echo "bench: kit cell models not found at $(BENCH_CELLS)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/logs
+	verilator $(BENCH_FLAGS:$(BENCH_DIR)/obj=$(BENCH_DIR)/cover) -DORC_COVER $(BENCH_SOURCES) -v $(BENCH_CELLS) \
+	  > $(BENCH_DIR)/logs/cover_build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/logs/cover_build.log; exit 1; }
+
+bench-cover: $(COVER_BINARY)
+	@tb/run_bench.sh $(COVER_BINARY) $(COVER_LOGS) $(BENCH_PERIOD) "+test=count_forward"
+	@tb/run_bench.sh $(COVER_BINARY) $(COVER_LOGS) $(BENCH_PERIOD) "+test=count_bank"
+
+# ------------------------------------------------------------------------------
+# Latency
+# ------------------------------------------------------------------------------
+
+# Every run measures each descriptor against its header at the ports and fails
+# on a latency other than LATENCY_CYCLES. These runs must also report a measure.
+LATENCY_CYCLES ?= 9
+LATENCY_RUNS   := workload random
+LATENCY_LOGS   := $(BENCH_DIR)/logs/latency
+
+latency: $(BENCH_BINARY)
+	@for test in $(LATENCY_RUNS); do \
+	  args="+test=$$test +latency=$(LATENCY_CYCLES)"; \
+	  log="$(LATENCY_LOGS)/test=$$test,latency=$(LATENCY_CYCLES).log"; \
+	  tb/run_bench.sh $(BENCH_BINARY) $(LATENCY_LOGS) $(BENCH_PERIOD) "$$args" || exit 1; \
+	  grep -q "^latency: [1-9][0-9]* descriptors, $(LATENCY_CYCLES) to $(LATENCY_CYCLES) cycles" "$$log" || \
+	    { echo "latency: no measurement in $$log"; exit 1; }; \
+	done
 
 # the runs as the JSON list of the bench configuration
 bench-runs:
