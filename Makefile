@@ -9,19 +9,27 @@ RTL_DIR    ?= rtl
 BUILD      := build/$(BLOCK)
 export BLOCK THREADS SLOTS RTL_DIR
 
+# Detailed routing and the sign-off run take more cores than the other stages
+ROUTE_THREADS ?= 8
+SIGNOFF_JOBS  ?= 6
+export ROUTE_THREADS
+
 PYTHON_EXE ?= python3
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
 SIGNOFF    ?= signoff
+VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn global_place place ci ci-signoff ci-place ci-floorplan ci-early \
-        check-floorplan slvt-share picture early clean-flow FORCE
+.PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff \
+        scan-shift own-checks final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
+        clean-flow FORCE
 
 all: flow
 
 -include tb/tb.mk
 -include model/model.mk
+-include tb/xcheck.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -38,6 +46,16 @@ FLOORPLAN_INPUTS    = $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/$(BLO
 PDN_INPUTS          = $(COMMON) flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(SDC_FILES) $(BUILD)/2_floorplan.odb
 GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/$(BLOCK)/place.tcl flow/$(BLOCK)/pins.tcl $(SDC_FILES) $(BUILD)/2_pdn.odb
 PLACE_INPUTS        = $(COMMON) flow/place.tcl flow/$(BLOCK)/place.tcl flow/slvt_share.tcl $(SDC_FILES) $(BUILD)/3_global_place.odb
+SCAN_INPUTS         = $(COMMON) flow/scan_stitch.tcl flow/$(BLOCK)/scan.tcl flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/3_place.odb
+CTS_INPUTS          = $(COMMON) flow/cts.tcl flow/corner_report.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/place.tcl $(SDC_FILES) \
+                      $(BUILD)/4_1_scan.odb
+GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/cts.tcl \
+                      flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/4_2_cts.odb
+ROUTE_INPUTS        = $(COMMON) flow/route.tcl flow/$(BLOCK)/route.tcl $(BUILD)/5_1_global_route.odb
+REPAIR_INPUTS       = $(COMMON) flow/route_repair.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/place.tcl \
+                      $(SDC_FILES) $(BUILD)/5_2_route.odb
+FINAL_INPUTS        = $(COMMON) flow/final.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/place.tcl \
+                      $(SDC_FILES) $(BUILD)/5_3_repair.odb
 
 $(BUILD)/stamps/%: FORCE
 	@flow/stamp.sh $@ "$(SETTINGS)" $($(call upper,$*)_INPUTS)
@@ -50,6 +68,12 @@ $(BUILD)/stamps/pdn:          $(BUILD)/2_floorplan.odb
 $(BUILD)/stamps/floorplan:    $(BUILD)/1_synth.v
 $(BUILD)/stamps/global_place: $(BUILD)/2_pdn.odb
 $(BUILD)/stamps/place:        $(BUILD)/3_global_place.odb
+$(BUILD)/stamps/scan:         $(BUILD)/3_place.odb
+$(BUILD)/stamps/cts:          $(BUILD)/4_1_scan.odb
+$(BUILD)/stamps/global_route: $(BUILD)/4_2_cts.odb
+$(BUILD)/stamps/route:        $(BUILD)/5_1_global_route.odb
+$(BUILD)/stamps/repair:       $(BUILD)/5_2_route.odb
+$(BUILD)/stamps/final:        $(BUILD)/5_3_repair.odb
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -79,12 +103,43 @@ $(BUILD)/3_global_place.odb: $(BUILD)/stamps/global_place
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 	$(call run_stage,3_place,$(OPENROAD_RUN) flow/place.tcl)
 
+$(BUILD)/4_1_scan.odb: $(BUILD)/stamps/scan
+	$(call run_stage,4_1_scan,$(OPENROAD_RUN) flow/scan_stitch.tcl)
+
+$(BUILD)/4_2_cts.odb: $(BUILD)/stamps/cts
+	$(call run_stage,4_2_cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
+	$(call run_stage,5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
+	$(call run_stage,5_2_route,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl)
+
+$(BUILD)/5_3_repair.odb: $(BUILD)/stamps/repair
+	$(call run_stage,5_3_repair,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl)
+
+# The final stage also writes the DEF, netlist and SPEF beside the database
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final
+	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@.tmp $(BLOCK) && mv $@.tmp $@)
+
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 pdn:          $(BUILD)/2_pdn.odb
 global_place: $(BUILD)/3_global_place.odb
 place:        $(BUILD)/3_place.odb
-flow:         place
+scan:         $(BUILD)/4_1_scan.odb
+cts:          $(BUILD)/4_2_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route:        $(BUILD)/5_2_route.odb
+repair:       $(BUILD)/5_3_repair.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
+flow:         gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -115,9 +170,51 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/3_place.boxes $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_place.boxes $@
 
-# Bench, its design rules and the mutants, on the RTL alone
+# A random pattern through every chain of the final netlist in shift mode,
+# each chain's latency the length that the stitching reported
+SCAN_DIR := $(BUILD)/scan_shift
+
+scan-shift: $(BUILD)/6_final.v scripts/scan_cells.tcl scripts/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	SCAN_CELLS=$(SCAN_DIR)/cells.v $(YOSYS) -q -c scripts/scan_cells.tcl > $(SCAN_DIR)/cells.log 2>&1
+	$(VERILATOR) --binary --timing -j $(THREADS) --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
+	    -Mdir $(SCAN_DIR)/obj $(SCAN_DIR)/cells.v $(BUILD)/6_final.v $(sort $(wildcard tb/models/*.v)) \
+	    scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
+	$(SCAN_DIR)/obj/Vscan_shift_tb $$(awk 'NR > 1 { printf "+length%s=%s ", $$1, $$3 }' $(BUILD)/reports/4_1_scan_chains.txt) \
+	    | tee $(SCAN_DIR)/run.log
+	@grep -q "SCAN SHIFT PASSED" $(SCAN_DIR)/run.log
+
+# Own checks on the final database and netlist. A failing one whose name
+# stands as a key in signoff/pending is open and does not stop the target.
+final-floorplan: $(BUILD)/6_final.odb
+	CHECK_DB=$< CHECK_CHAINS=1 $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+final-slvt-share: $(BUILD)/6_final.odb
+	SLVT_INPUT=$< $(OPENROAD_RUN) flow/slvt_share.tcl
+
+OWN_CHECKS = final-floorplan:floorplan final-slvt-share:slvt_share scan-shift:scan_shift xcheck:xcheck latency:latency
+
+own-checks:
+	@status=0; \
+	for entry in $(OWN_CHECKS); do \
+	  target=$${entry%%:*}; key=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory $$target; then echo "own check $$key: pass"; \
+	  elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "own check $$key: FAIL, open in signoff/pending"; \
+	  else echo "own check $$key: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The whole flow from a clean checkout to GDS, the own checks, then the
+# sign-off command in both modes
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# Bench, its design rules, coverage and the mutants, on the RTL alone
 ci-signoff:
-	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	$(SIGNOFF) run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 
 # Other fragments add their own checks to CI_TARGETS
 CI_TARGETS += ci-signoff ci-place ci-floorplan ci-early
@@ -125,4 +222,4 @@ ci: $(CI_TARGETS)
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.png \
-	       $(BUILD)/*.boxes $(BUILD)/abc.constr
+	       $(BUILD)/*.boxes $(BUILD)/abc.constr $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.gds $(SCAN_DIR)

@@ -220,7 +220,8 @@ for {set index 0} {$index < $target_chains} {incr index} {
     }
     incr chained $length
 }
-if {$chains == 0} {
+# Before stitching (CHECK_CHAINS unset) a database without chains passes
+if {$chains == 0 && !([info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS))} {
     puts "note  scan chains not stitched yet"
 } else {
     check [expr {$chains == $target_chains && $chained == [llength $scan_flops]}] "$chains of $target_chains chains hold $chained scan flops"

@@ -1,0 +1,49 @@
+# ==============================================================================
+# route.tcl : orc_cache routing, fill and final settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router
+set routing_adjustment {
+    M2 0.50
+    M3 0.30
+    M4 0.25
+    M5 0.20
+    M6 0.20
+    M7 0.20
+}
+set congestion_iterations 100
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+
+set route_iterations 64
+
+# Fill goes in before detailed routing, so that the router sees every cell.
+# Each flavor's fill abuts cells of its own implant.
+set fill_cells {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Route repair
+# ------------------------------------------------------------------------------
+
+# Repair on extracted wires keeps a little margin against sign-off's own
+# extraction, which reads the same rules
+set repair_setup_margin 5
+set repair_hold_margin  5
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+set extraction_rules $kit_dir/rcx_patterns.rules
+set physical_cells   {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,97 @@
+# ==============================================================================
+# route_repair.tcl : timing repair on extracted wires of the routed block
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/$block/place.tcl
+source flow/corner_report.tcl
+source flow/$block/route.tcl
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR); file mkdir $build_dir/reports }
+set ::clock_tree_built 1
+open_stage 5_2_route.odb {slow fast}
+set top [ord::get_db_block]
+
+# scan_en stays free, so that shift paths keep their hold repair; its setup
+# belongs to shift mode at 10 ns
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Extracted wires
+# ------------------------------------------------------------------------------
+
+# One read for each corner, or the fast corner keeps the slow one's annotation
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_3_repair_before.spef
+read_spef -corner slow $build_dir/5_3_repair_before.spef
+read_spef -corner fast $build_dir/5_3_repair_before.spef
+report_corners [report_file 5_3_repair_before_corners.txt]
+puts [exec cat [report_file 5_3_repair_before_corners.txt]]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Each cell's master and place before the repair, to find what it changed
+set before {}
+foreach inst [$top getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $repair_hold_margin
+detailed_placement
+
+# The wires of every net on a new, resized or moved cell are routed again
+set changed_cells 0
+set changed_nets {}
+foreach inst [$top getInsts] {
+    set name [$inst getName]
+    if {[string match {*FILLER*} [[$inst getMaster] getName]] || [string match {*DECAP*} [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr changed_cells
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file [report_file 5_3_repair_congestion.rpt]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+set_thread_count $::env(ROUTE_THREADS)
+set categories [lmap category [$top getMarkerCategories] { $category getName }]
+detailed_route -output_drc [report_file 5_3_repair_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+set violations 0
+foreach category [$top getMarkerCategories] {
+    if {[$category getName] ni $categories} { incr violations [$category getMarkerCount] }
+}
+if {$violations} { error "the route repair left $violations violations, see [report_file 5_3_repair_drc.rpt]" }
+set antenna_violations [check_antennas -report_file [report_file 5_3_repair_antennas.txt]]
+if {$antenna_violations} { error "$antenna_violations nets break an antenna rule after the route repair" }
+if {![design_is_routed]} { error "nets are left unrouted" }
+
+set report [open [report_file 5_3_repair.txt] w]
+puts $report "cells new, resized or moved $changed_cells"
+puts $report "nets routed again [dict size $changed_nets]"
+puts $report "router violations $violations"
+puts $report "antenna violations $antenna_violations"
+close $report
+
+save_stage 5_3_repair.odb
