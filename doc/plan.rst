@@ -273,6 +273,14 @@ release starts only when the engine is idle, because an APB reset can end the ac
 Scan is mux-D, with eight chains on ``clk`` and one on ``apb_clk``, stitched by placement. Clock gates are
 ``ICGx1`` cells whose SE pin is ``scan_en``. No chain ends on a synchronizer's first stage.
 
+Synthesis maps every flop to a ``DFFHQN`` cell, which the floorplan stage swaps for the ``SDFH`` cell of the same
+drive with SE on ``scan_en``.
+After placement the flops of each clock are cut west to east into strips of equal count, one for each chain,
+and each strip is ordered by nearest neighbour from its ``scan_in`` pin. Each SI takes the QN of the flop before
+it, so a chain inverts its data once for every flop. ``scan_in`` and ``scan_out`` each pass through a port buffer,
+which replaces the tie cell that drives ``scan_out`` in the RTL. A synchronizer's first stage that would end a
+chain changes places with the flop before it.
+
 6 Unit interfaces
 -----------------
 

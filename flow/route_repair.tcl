@@ -30,6 +30,19 @@ read_spef -corner fast $build_dir/5_3_repair_before.spef
 report_corners [report_file 5_3_repair_before_corners.txt]
 puts [exec cat [report_file 5_3_repair_before_corners.txt]]
 
+# A clean block is kept as it is, since each detailed route of this block
+# takes tens of minutes however small the change
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    set report [open [report_file 5_3_repair.txt] w]
+    puts $report [format "no repair: setup %.1f ps, hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+    close $report
+    puts [exec cat [report_file 5_3_repair.txt]]
+    save_stage 5_3_repair.odb
+    exit
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
