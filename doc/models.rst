@@ -47,6 +47,14 @@ Count write, retire   The slot is still live for the same read.     The slot has
                       The last packet retires the read and holds    read.
                       the slot until every header then in flight
                       has finished.
+Response lost         The read has a packet still to come. The
+                      packet never arrives, so the read stays
+                      live (at most one loss in a run).
+Release               A read of the queue pair has lost a           A header of a released read updates a slot
+                      response. Every live slot of its line is      that is no longer held.
+                      cleared and held until every header then in
+                      flight has finished, and its reads are
+                      abandoned.
 Core reset            Clears valid bits, live masks, holds, LRU,
                       the outstanding fetch and the headers in
                       flight. The link and the store keep their
@@ -75,6 +83,7 @@ Headers in flight                          2
 Beats on the link toward the store         3
 Beats on the link from the store           2
 Core resets                                3
+Lost responses                             1
 =========================================  =====
 
 With two ways and two queue pairs no line is ever evicted, so the writeback, the victim choice and the stall on a
@@ -106,6 +115,10 @@ three resets is therefore also checked with no reset left, where the liveness pr
 
 2.4 Left out
 ~~~~~~~~~~~~
+
+The release is modelled as one step of the line state, started only for a queue pair that has lost a
+response. Its APB side, its tag read in the lookup's free cycles and the 8-cycle timing of its hold are left out,
+like the hold of a completed read. The constant ``RELEASE`` turns it off, and the progress check then fails.
 
 The model leaves out the PSN range test, because the ranges of live reads of one queue pair never overlap, and a
 header names its read instead. It leaves out byte counts (a read is a number of packets), descriptors and their
@@ -195,8 +208,9 @@ duplicate, a post waiting for a held slot, both slots of a line live and a late 
 
 Both lines stay resident, so the tag banks and valid bits never change and the model takes the hit way from the
 header's queue pair. Refill, eviction and the QPN re-check are in the message model. The model leaves out core
-reset, the context word update, the allocator's tag read, the address add, error responses and the descriptor
-registers R7 and R8. It keeps a range word and a count per slot instead of merged line words and shared count
+reset, the context word update, the allocator's tag read, the address add, error responses, the queue-pair
+release and the descriptor registers R7 and R8. The allocator's count write does not clear the forward, as in the
+RTL, since the forward lasts one edge and a completed slot is held for 8 cycles. It keeps a range word and a count per slot instead of merged line words and shared count
 words. The merged range words are only written by the allocator, in cycles the lookup does not claim, and the
 masked count write of one line leaves the other line's half unchanged.
 
@@ -233,21 +247,26 @@ P-4    A header is dropped when the accepted header before it was one cycle earl
 
 The runs are listed below. Rumur is version v2025.02.02-1 (Debian package 2025.02.02-1). Times are wall time
 at 3 threads. The message model stops at its first error, so its state count at the error varies from run to run.
-The variants in the table are the repository model with the change named, made to settle the finding of
-section 6.1.
+The variants in the table are the repository model of their time with the change named. The first seven
+rows settle the finding of section 6.1 and were run before lost responses and the release were added.
 
 ==============================================  ==========  ==============  =============  ======
 Model                                           Result      States          Rules fired    Time
 ==============================================  ==========  ==============  =============  ======
 Message model, post withdrawn at a reset        error       188,076         806,114        5 s
-Message model, repository model (post held)     pass        172,048         720,946        9 s
+Message model, before the release (post held)   pass        172,048         720,946        9 s
 Same, four resets                               pass        217,172         1,096,203      14 s
 Message model, latency bound after a reset      pass        166,716         818,204        12 s
 Same, four resets                               pass        208,413         1,043,716      13 s
 Message model, marker fetch, four resets        error       309,208         1,502,421      7 s
 Message model, post held, two queue pairs       2 covers    63,920          315,677        1 s
                                                 unreached
-Pipeline model, as in the repository            pass        11,576,783      27,794,541     149 s
+Message model, repository model (lost           pass        1,289,257       5,562,905      70 s
+responses and the release)
+Same, ``RELEASE`` false                         2 errors    481,517         2,138,641      10 s
+Pipeline model, with the allocator's forward    pass        11,576,783      27,794,541     149 s
+clear
+Pipeline model, repository model                pass        11,576,783      27,794,541     140 s
 ==============================================  ==========  ==============  =============  ======
 
 Each check was seen to fail on a model with a fault put in on purpose, as listed below. The message faults were
@@ -270,7 +289,8 @@ No hold                                                        Header updates a 
 =============================================================  =================================================
 
 A forward kept until overwritten but still cleared by the allocator's count write passes (13,333,472 states). Each
-of the two guards of the forward therefore prevents the reused-slot fault on its own.
+of the two guards of the forward therefore prevents the reused-slot fault on its own, and the RTL keeps only the
+first, the forward that lasts one edge.
 
 6 Findings
 ----------

@@ -320,7 +320,6 @@ begin
   case CountWrite:
     if !count_claim then
       slots[allocator.line][allocator.slot].count := 0;
-      clear_forward();
       allocator.phase := Handshake;
     end;
   case Handshake:
