@@ -92,7 +92,8 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - 119.1 ps at placement with ideal clocks (run place-4). Not yet routed, kit update not yet run
+     - open. 75.6 ps at global routing with the built tree (run signoff-1), under the 118 ps. Not yet
+       extracted, kit update not yet run
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
@@ -104,7 +105,8 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - medium
      - The script is dropped.
      - Sign-off clocks check.
-     - open, no clock tree yet
+     - open. Not yet run on a routed block. The flow's own estimate at the tree puts port registers from 22 ps
+       before to 59 ps after their clock's mean at SS (run signoff-1)
 
 3 Later findings
 ----------------
@@ -199,7 +201,8 @@ The notes taken into the plan are listed in the table below.
    * - Macro input hold at FF
      - The macros are clocked a derived amount ahead of the flops.
      - Hold at FF in the first full pass, with the hold-buffer count in the run record.
-     - open, no clock tree yet
+     - +7.6 ps at FF at global routing, with 6,559 hold buffers after the tree (run signoff-1). Not yet
+       extracted
    * - Headers one cycle apart
      - The second header is dropped and counted.
      - Bench test ``errors``.
@@ -211,7 +214,7 @@ The notes taken into the plan are listed in the table below.
    * - Cell count
      - Tap and endcap cells are outside the placed count, which includes macro-input hold buffers.
      - Cell counts in the run records.
-     - 22,619 placed cells without taps (run place-4). Hold buffers not yet in
+     - 32,930 placed cells without taps at global routing, hold buffers included (run signoff-1)
 
 6 Not adopted
 -------------

@@ -351,20 +351,23 @@ Signal                      Width           Drives
 The macros take 19,452 um2 at ``SLOTS = 8``: twelve 256x128 macros of 16.72 x 84.0 um, eight count banks of
 8.36 x 33.6 um and four tag banks of 14.63 x 6.0 um. The floorplan script sizes the core from the synthesized
 netlist after the scan swap, so that cells and macros fill 52% of it, at a width of twice its height, on the
-row and track grid. The synthesis of run place-4 gives the outline in the table below.
+row and track grid. The synthesis of the frozen RTL (run signoff-1, commit ``23d70bd``) gives the outline in the
+table below, which is the outline that can join the limits.
 
 ====================================  ======================
 Item                                  Value
 ====================================  ======================
-Standard-cell area after scan swap    3,501 um2
+Standard-cell area after scan swap    3,599 um2
 Macro area                            19,452 um2
 Core                                  298.08 x 149.04 um
 Die                                   302.40 x 153.36 um
-Utilization at floorplan              51.7%
+Utilization at floorplan              51.9%
 ====================================  ======================
 
-The planned estimate of 6,500 um2 of cells is near twice the synthesized figure, so the core is smaller than the
-first estimate of 316 x 158 um. The outline is recomputed from each synthesis until RTL freeze.
+The core height is rounded up to the macro grid, so utilization lands just under 52%. The planned estimate of
+6,500 um2 of cells was near twice the synthesized figure, so the core is smaller than the first estimate of
+316 x 158 um. The tree, the hold buffers and repair bring the cells to 4,783 um2 and utilization to 55% with taps
+at global routing.
 
 7.2 Placement
 ~~~~~~~~~~~~~
@@ -482,11 +485,11 @@ worst path after placement (run record of the placement runs).
 8.2 Size
 ~~~~~~~~
 
-The requirements estimate about 50,000 placed cells, with ``SLOTS`` the main lever. The first full-size synthesis
-at ``SLOTS = 8``, the largest allowed, gives about 22,000 cells, and run place-4 has 21,760 synthesized cells,
-5,231 flip-flops and 22,619 placed cells without taps. The block is therefore about half the estimate with ``SLOTS`` at its maximum, and the
-planned size is corrected to about 28,000 placed cells once the clock tree and hold buffers are in. ``SLOTS``
-stays at 8. No logic is added to reach a size.
+The requirements estimate about 50,000 placed cells, with ``SLOTS`` the main lever. At ``SLOTS = 8``, the
+largest allowed, the frozen RTL gives 22,634 synthesized cells (20,800 without buffers and ties) with 5,300 flip-flops, 23,372 placed cells without
+taps, and 32,930 after the tree, hold buffers and repair at global routing (run signoff-1). The block is
+therefore well under the estimate with ``SLOTS`` at its maximum, and the planned size is corrected to about
+33,000 placed cells. ``SLOTS`` stays at 8. No logic is added to reach a size.
 
 9 Late kit update
 -----------------

@@ -95,7 +95,7 @@ set violations 0
 foreach category [$top getMarkerCategories] {
     if {[$category getName] ni $categories} { incr violations [$category getMarkerCount] }
 }
-if {$violations} { error "the route repair left $violations violations, see [report_file 5_3_repair_drc.rpt]" }
+if {$violations} { puts "WARNING: the route repair left $violations violations, see [report_file 5_3_repair_drc.rpt]" }
 set antenna_violations [check_antennas -report_file [report_file 5_3_repair_antennas.txt]]
 if {$antenna_violations} { error "$antenna_violations nets break an antenna rule after the route repair" }
 if {![design_is_routed]} { error "nets are left unrouted" }

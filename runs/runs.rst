@@ -63,7 +63,70 @@ are standard cells without taps.
      - 22,619
      - place_3.rst
 
-Overflow and DRC counts start at global and detailed routing.
+   * - cts-1
+     - RTL of c5678a9, first clock tree scripts
+     - global route
+     - +3.4
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 29,244
+     - cts_1.rst
+   * - route-1
+     - after cts-1, trunk rule at double width
+     - detailed route, stopped after its first iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 17,369
+     - 29,244
+     - route_1.rst
+   * - cts-2
+     - queue-pair release in the RTL
+     - global route
+     - -10.3
+     - -121.3
+     - +6.5
+     - 0
+     - n/a
+     - not counted
+     - cts_1.rst
+   * - route-2
+     - after cts-2, trunk rule at double spacing only
+     - detailed route, stopped after its first iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 10,016
+     - not counted
+     - route_1.rst
+   * - cts-3
+     - post commit from the allocator state
+     - detailed route, stopped after its third iteration
+     - +0.1
+     - 0
+     - -4.8
+     - 0
+     - 878
+     - 31,736
+     - cts_1.rst, route_1.rst
+   * - signoff-1
+     - clean clone of 23d70bd, ``make signoff``
+     - route repair (detailed route done)
+     - +9.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 32,930
+     - route_1.rst
+
+Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
+global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
+ended. Cells are counted after the tree, hold buffers included.
 
 2 Other records
 ---------------
@@ -75,4 +138,5 @@ Record                 Run
 =====================  ==========================================================
 models_1.rst           Message model error and the held-post fix
 mutants_1.rst          Mutant rounds and the bench traffic that raised them
+own_checks_1.rst       The project's own checks, each seen to fail on a bad input
 =====================  ==========================================================
