@@ -22,7 +22,7 @@ VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff \
-        scan-shift own-checks final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture picture-route early \
+        scan-shift own-checks final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
 
 all: flow
@@ -165,10 +165,6 @@ slvt-share: $(BUILD)/3_place.odb
 	SLVT_INPUT=$< $(OPENROAD_RUN) flow/slvt_share.tcl
 
 picture: $(BUILD)/3_place.png
-picture-route: $(BUILD)/6_final.png
-
-$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture_route.py
-	$(PYTHON_EXE) flow/picture_route.py $< $@
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/3_place.boxes $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log

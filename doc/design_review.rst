@@ -92,21 +92,20 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - open. 75.6 ps at global routing with the built tree (run signoff-1), under the 118 ps. Not yet
-       extracted, kit update not yet run
+     - passes at sign-off: 126.9 ps on extracted wires (final stage report, run signoff-1). Kit update not yet
+       run
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
      - M7 straps at most about 25 um apart over the count strip, with multi-cut V5 and V6 arrays.
      - Sign-off IR check with the specified macro powers, worst drop per rail in the run record.
-     - open. The flow's own static estimate on the placed design reads 1.7%; the sign-off check has not run
+     - passes: 1.39% on VDD and 1.25% on VSS at TT with the specified macro powers (run signoff-1)
    * - DR-11
      - The plan listed an own script for skew at port registers, which the sign-off command checks.
      - medium
      - The script is dropped.
      - Sign-off clocks check.
-     - open. Not yet run on a routed block. The flow's own estimate at the tree puts port registers from 22 ps
-       before to 59 ps after their clock's mean at SS (run signoff-1)
+     - passes for port skew (54.3 ps, run signoff-1). The same check fails on the slew of seven clock pins
 
 3 Later findings
 ----------------
@@ -201,8 +200,8 @@ The notes taken into the plan are listed in the table below.
    * - Macro input hold at FF
      - The macros are clocked a derived amount ahead of the flops.
      - Hold at FF in the first full pass, with the hold-buffer count in the run record.
-     - +7.6 ps at FF at global routing, with 6,559 hold buffers after the tree (run signoff-1). Not yet
-       extracted
+     - open. 6,559 hold buffers after the tree. Extracted, hold misses by 11.8 ps at FF, worst at a count
+       bank's write address, since the route repair was stopped (run signoff-1)
    * - Headers one cycle apart
      - The second header is dropped and counted.
      - Bench test ``errors``.

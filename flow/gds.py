@@ -82,5 +82,8 @@ print(f"gds: {instances} instances in {top_name}, {merged.cells()} cells")
 if errors:
     sys.exit(f"gds: {errors} errors")
 
-merged.write(gds_file)
+# The name may end in .tmp, so the format is given
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+merged.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")

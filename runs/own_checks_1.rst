@@ -19,9 +19,14 @@ Check              Bad input                               Result
                    database                                cells of 23,372)
 ``floorplan``      ``CHECK_CHAINS=1`` on the placed        exit 1, ``FAIL 0 of 9 chains hold 0 scan flops``
                    database, before stitching
+``scan_shift``     Chain 3 given one flop more than the    exit 1, ``chain 3: bit 1 left as 1, expected 0``
+                   stitching reported
 =================  ======================================  ===================================================
 
-On good inputs ``xcheck`` read 596 samples with no unknown control output, and ``latency`` measured 2,125 and 688
+On the final database and netlist of run signoff-1 every check passed: the floorplan check (9 of 9 chains hold
+5,300 scan flops, 51.9% at floorplan, pins, macros and halos as planned), the SLVT share (7 of 32,930 cells), and
+the scan shift simulation, which flushed 201 or more random bits through each of the nine chains (649 or 650 flops
+on ``clk``, 104 on ``apb_clk``) with none wrong. On good inputs ``xcheck`` read 596 samples with no unknown control output, and ``latency`` measured 2,125 and 688
 descriptors at exactly 9 cycles in the runs ``workload`` and ``random``. The alignment probe of the bench
 (``make bench-cover``) fails as it should when the offset sweep leaves out the aligning offsets.
 

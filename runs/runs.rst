@@ -115,14 +115,14 @@ are standard cells without taps.
      - cts_1.rst, route_1.rst
    * - signoff-1
      - clean clone of 23d70bd, ``make signoff``
-     - route repair (detailed route done)
+     - GDS and full sign-off run, route repair stopped
      - +9.7
      - 0
      - +7.6
      - 0
      - 0
      - 32,930
-     - route_1.rst
+     - route_1.rst, signoff_1.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -139,4 +139,5 @@ Record                 Run
 models_1.rst           Message model error and the held-post fix
 mutants_1.rst          Mutant rounds and the bench traffic that raised them
 own_checks_1.rst       The project's own checks, each seen to fail on a bad input
+signoff_1.rst          First full sign-off run on the routed block
 =====================  ==========================================================

@@ -18,13 +18,13 @@ banks along the north edge. The line manager's flop arrays sit in the north-west
 
 ## Status
 
-The design is **not signed off**. It has been taken from a clean clone of commit `23d70bd` by `make signoff`
-through scan stitching, the clock tree and global routing, where setup and hold are met on estimated wires, and
-into detailed routing (run signoff-1). Detailed routing takes 15 to 30 minutes an iteration on this block, and
-run signoff-1 finished detailed routing with no violation after its seventh iteration. Extracted, it met setup (+27.3 ps at SS) and missed hold by 11.8 ps at FF, which the route repair stage then repaired with 208 changed cells and an incremental detailed route. The sign-off checks that need no routed wires have passed on run signoff-1's globally routed
-database: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros and grid (14 of 14). Routing, antenna, power, IR drop, DRC, LVS and all timing checks on extracted
-parasitics had not been judged by the sign-off command when these figures were written.
+The design is **not signed off**. Run signoff-1 took a clean clone of commit `23d70bd` by `make signoff` from RTL
+to a routed block. Its route repair stage was stopped for time, and the GDS, the own checks and the full
+`signoff run` in both modes were then run by hand on the routed database (`runs/signoff_1.rst`). Of its checks
+25 pass, 6 have nothing to judge (antenna: the kit has no antenna rules), and slack, clocks and electrical fail.
+DRC and LVS pass (DRC on 100 of 496 windows, as the command draws them). The misses are hold by at most
+11.8 ps at FF, slew on the `scan_en` tree and on seven clock pins, each in `signoff/pending`. The own checks (scan shift through all nine chains,
+four-state check, latency, SLVT share, floorplan and scan targets) pass on the final database and netlist.
 
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message.
@@ -33,17 +33,17 @@ failing test, written in its commit message.
 |---|---|---|---|
 | Descriptor latency | exactly 9 cycles | 9 in every run | bench, `make latency` |
 | Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | bench run `workload` |
-| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +9.7 ps at global routing, built tree, estimated wires | run signoff-1 |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +11.8 ps at SS, +7.6 ps at FF, same stage | run signoff-1 |
-| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 75.6 ps at global routing | run signoff-1 |
-| 64-bit add (t+6) | 118 ps (plan) | 130.5 ps at global routing | run signoff-1 |
-| Byte-count loop (t+6) | 118 ps (plan) | 150.6 ps at global routing | run signoff-1 |
-| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | in `constraints/func.sdc`; `sdc`, `constrained` and `exceptions` pass | `signoff --early` in CI |
+| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +27.6 ps at SS in `func`, +583 ps in `shift`, extracted | `signoff run`, run signoff-1 |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | -9.8 ps at SS, -11.8 ps at FF (29 endpoints) | `signoff run`, run signoff-1 |
+| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 126.9 ps, extracted | final stage report, run signoff-1 |
+| 64-bit add (t+6) | 118 ps (plan) | 135.4 ps, extracted | final stage report, run signoff-1 |
+| Byte-count loop (t+6) | 118 ps (plan) | 188.3 ps, extracted | final stage report, run signoff-1 |
+| Port budgets and skew at port registers | 410, 470, 590 and 650 ps; APB 4 ns | met; `sdc`, `constrained`, `exceptions` and the port-skew items of `clocks` pass | `signoff run`, run signoff-1 |
 | SLVT share | <= 32% of cells | 0.02% (7 of 32,930) | `flow/slvt_share.tcl`, run signoff-1 |
 | Outline | 2:1, long west to east | core 298.08 x 149.04 um, die 302.40 x 153.36 um | `make check-floorplan` |
 | Starting utilization | 52% | 51.9% at floorplan, 55% with taps after the tree | run signoff-1 |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Static IR drop | <= 2% per rail | not yet measured by sign-off; the flow's estimate on the placed design was 1.7% | doc/plan.rst section 7.3 |
+| Static IR drop | <= 2% per rail | 1.39% on VDD (9.7 mV), 1.25% on VSS (8.8 mV), at TT with the specified macro powers | `signoff run`, run signoff-1 |
 | Cells | about 50,000 placed (estimate) | 22,634 synthesized, 32,930 placed at global routing with hold buffers | run signoff-1 |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk` | `flow/scan_stitch.tcl`, run signoff-1 |
 | Bench | every run passes | 12 of 12 runs | `signoff run --only bench` |
@@ -52,22 +52,25 @@ failing test, written in its commit message.
 | Four-state check | no unknown control output after reset | pass, 596 samples | `make xcheck` |
 | Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | `make model` |
 
-Figures that rest on the macros' typical-only Liberty views are estimates. The IR drop is fed at the block's
-M9 supply pins, which stand for the top level's grid.
+Figures that rest on the macros' typical-only Liberty views are estimates, and so are power and IR drop, whose
+macro share is the specified figure. The IR drop is fed at the block's M9 supply pins, which stand for the top
+level's grid. The range compare, 64-bit add and count-loop figures are the final stage's own report on the same
+extracted wires as sign-off's.
 
 ## Open items
 
-Each failing sign-off item will stand in `signoff/pending` once the full run has been made. The items below
-are open.
+Each failing sign-off item stands in `signoff/pending`. The items below are open.
 
-- The full `signoff run` in both modes on the routed GDS, and with it the routing, antenna, power, IR drop, DRC, LVS and timing checks on extracted parasitics.
+- Hold misses of up to 11.8 ps at FF, slew on the `scan_en` tree and on seven clock pins (`signoff/pending`).
+  The route repair stage mends the hold misses but its incremental detailed route did not fit in the session,
+  and it does not yet repair slew.
 - Detailed routing takes 15 to 30 minutes an iteration (`runs/route_1.rst`). The fine supply grid on M5 and M6,
   with a V2 to V4 stack at every rail crossing, and the dense flop arrays of the line manager in the north-west
   are the suspected causes. Neither has been tested.
-- Port registers lie from 22 ps before to 59 ps after their clock's mean at SS in the flow's estimate after the
-  tree, close to the sign-off clocks check's window.
-- The range compare keeps 75.6 ps at global routing, under the 118 ps that the plan keeps for the kit update,
-  and the per-slot offset subtractors use XOR and majority cells that the update bans.
+- Skew at port registers is 54.3 ps in the sign-off run, within its window of 5% of the period but with little
+  room.
+- The per-slot offset subtractors of the range compare use XOR and majority cells that the kit update bans. The
+  stage keeps 126.9 ps on extracted wires, 9 ps above the 118 ps the plan keeps for the update.
 - The tree needs 6,559 hold buffers, about 3,000 of them on the scan inputs of neighbouring flops. Ordering the
   chains along the tree's leaves was not tried.
 - The line manager's flop arrays sit in the north-west, not in the south band the plan names, with no fence.
@@ -90,13 +93,12 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early` |
-| `make signoff` | The flow from RTL to GDS, the own checks and the full `signoff run` in both modes (about two and a half hours at 4 and 8 threads) |
+| `make signoff` | The flow from RTL to GDS, the own checks and the full `signoff run` in both modes (about three hours at 4 threads, 8 for routing) |
 | `make flow` | Synthesis, floorplan, power grid, placement, scan stitching, clock tree, global and detailed route, route repair, final views and GDS into `build/orc_cache/` |
 | `make own-checks` | Scan shift simulation, four-state check, latency, SLVT share, floorplan and scan targets on the final database |
 | `make bench-all` | All bench runs in Verilator |
 | `make bench-cover` | Probe build that shows the review's count-bank alignments are reached |
 | `make model` | Both Murphi protocol models (outside CI) |
-| `make picture-route` | The routed layout picture from the final DEF |
 
 ## Layout of the repository
 
