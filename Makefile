@@ -22,7 +22,7 @@ VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff \
-        scan-shift own-checks final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
+        scan-shift own-checks final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
 
 all: flow
@@ -30,6 +30,10 @@ all: flow
 -include tb/tb.mk
 -include model/model.mk
 -include tb/xcheck.mk
+-include tb/proofs.mk
+-include eco/kit.mk
+-include eco/eco.mk
+-include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -47,7 +51,8 @@ PDN_INPUTS          = $(COMMON) flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(SDC_FILES) 
 GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/$(BLOCK)/place.tcl flow/$(BLOCK)/pins.tcl $(SDC_FILES) $(BUILD)/2_pdn.odb
 PLACE_INPUTS        = $(COMMON) flow/place.tcl flow/$(BLOCK)/place.tcl flow/slvt_share.tcl $(SDC_FILES) $(BUILD)/3_global_place.odb
 SCAN_INPUTS         = $(COMMON) flow/scan_stitch.tcl flow/$(BLOCK)/scan.tcl flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/3_place.odb
-CTS_INPUTS          = $(COMMON) flow/cts.tcl flow/corner_report.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/place.tcl $(SDC_FILES) \
+CTS_INPUTS          = $(COMMON) flow/cts.tcl flow/corner_report.tcl flow/scan_order.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/scan.tcl \
+                      flow/$(BLOCK)/place.tcl $(SDC_FILES) \
                       $(BUILD)/4_1_scan.odb
 GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/cts.tcl \
                       flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/4_2_cts.odb
@@ -170,27 +175,33 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/3_place.boxes $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_place.boxes $@
 
+# Own checks read the final database and netlist as they stand and never
+# remake the flow, so that they can run with another thread count
+FINAL_FILES = $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/reports/4_2_scan_chains.txt
+final-files:
+	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "missing $$file: run make flow first"; exit 1; }; done
+
 # A random pattern through every chain of the final netlist in shift mode,
 # each chain's latency the length that the stitching reported
 SCAN_DIR := $(BUILD)/scan_shift
 
-scan-shift: $(BUILD)/6_final.v scripts/scan_cells.tcl scripts/scan_shift_tb.sv
+scan-shift: final-files scripts/scan_cells.tcl scripts/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	SCAN_CELLS=$(SCAN_DIR)/cells.v $(YOSYS) -q -c scripts/scan_cells.tcl > $(SCAN_DIR)/cells.log 2>&1
 	$(VERILATOR) --binary --timing -j $(THREADS) --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
 	    -Mdir $(SCAN_DIR)/obj $(SCAN_DIR)/cells.v $(BUILD)/6_final.v $(sort $(wildcard tb/models/*.v)) \
 	    scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }
-	$(SCAN_DIR)/obj/Vscan_shift_tb $$(awk 'NR > 1 { printf "+length%s=%s ", $$1, $$3 }' $(BUILD)/reports/4_1_scan_chains.txt) \
+	$(SCAN_DIR)/obj/Vscan_shift_tb $$(awk 'NR > 1 { printf "+length%s=%s ", $$1, $$3 }' $(BUILD)/reports/4_2_scan_chains.txt) \
 	    | tee $(SCAN_DIR)/run.log
 	@grep -q "SCAN SHIFT PASSED" $(SCAN_DIR)/run.log
 
 # Own checks on the final database and netlist. A failing one whose name
 # stands as a key in signoff/pending is open and does not stop the target.
-final-floorplan: $(BUILD)/6_final.odb
-	CHECK_DB=$< CHECK_CHAINS=1 $(OPENROAD_RUN) scripts/check_floorplan.tcl
+final-floorplan: final-files
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_CHAINS=1 $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-final-slvt-share: $(BUILD)/6_final.odb
-	SLVT_INPUT=$< $(OPENROAD_RUN) flow/slvt_share.tcl
+final-slvt-share: final-files
+	SLVT_INPUT=$(BUILD)/6_final.odb $(OPENROAD_RUN) flow/slvt_share.tcl
 
 OWN_CHECKS = final-floorplan:floorplan final-slvt-share:slvt_share scan-shift:scan_shift xcheck:xcheck latency:latency
 
@@ -205,11 +216,11 @@ own-checks:
 	exit $$status
 
 # The whole flow from a clean checkout to GDS, the own checks, then the
-# sign-off command in both modes
+# sign-off command in both modes, recorded in runs/signoff.csv
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # Bench, its design rules, coverage and the mutants, on the RTL alone

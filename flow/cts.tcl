@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/$block/place.tcl
 source flow/corner_report.tcl
 source flow/$block/cts.tcl
+source flow/scan_order.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR); file mkdir $build_dir/reports }
 open_stage 4_1_scan.odb {slow fast}
 set top [ord::get_db_block]
@@ -191,6 +192,51 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load -apply_ndr none
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Wide leaf nets
+# ------------------------------------------------------------------------------
+
+# The builder hangs a few registers and gates straight on branch buffers far
+# from them. In run signoff-1 six registers 45 to 75 um from their driver saw
+# up to 102 ps of clock slew at TT on extracted wires, against 60. Sinks
+# beyond the reach of their driver get a buffer for each cluster, ahead of the
+# balance step, which then evens out their delay.
+proc split_wide_leaves {reach span} {
+    set inserted 0
+    foreach net [concat [tree_nets clk] [tree_nets apb_clk]] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [lmap value [center [$driver getInst]] { um $value }] driver_x driver_y
+        set far {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || ![regexp {^(SDFH|ICG)} [[[$pin getInst] getMaster] getName]]} continue
+            lassign [lmap value [center [$pin getInst]] { um $value }] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $x $y]
+            }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed seed_x seed_y
+            set cluster {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry name x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} { lappend cluster $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set x [mean [lmap entry $cluster { lindex $entry 1 }]]
+            set y [mean [lmap entry $cluster { lindex $entry 2 }]]
+            insert_buffer -buffer_cell $::leaf_split_buffer -load_pins [lmap entry $cluster { lindex $entry 0 }] \
+                -location [list $x $y] -buffer_name clock_leaf_split
+            incr inserted
+        }
+    }
+    return $inserted
+}
+set leaf_splits [split_wide_leaves $leaf_reach $leaf_span]
+puts "clock leaf splits: $leaf_splits buffers"
 detailed_placement
 
 # Port budgets count from the mean register arrival, which the constraints
@@ -490,11 +536,65 @@ dict for {clock entries} $registers {
             [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
 }
-puts $clock_report "\nclock gate clones $clones, balance buffers $balance_count, macro clock buffers [llength $macro_buffers], trunk nets $trunks"
+puts $clock_report "\nclock gate clones $clones, leaf splits $leaf_splits, balance buffers $balance_count, macro clock buffers [llength $macro_buffers], trunk nets $trunks"
 close $clock_report
 report_clock_skew -scenes slow > [report_file 4_2_cts_skew.txt]
 report_clock_skew -scenes fast >> [report_file 4_2_cts_skew.txt]
 puts [exec cat [report_file 4_2_cts_clock.txt]]
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# Chains stitched by place alone joined flops of different leaves, and the
+# skew between them cost about 3,000 hold buffers on SI pins in run signoff-1.
+# With the tree built, each chain runs leaf by leaf (runs/scan_order_1.rst).
+scan_order::gate_enables
+scan_order::by_leaf [report_file 4_2_scan_chains.txt]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Hold guard
+# ------------------------------------------------------------------------------
+
+# Extracted wires read worse than the estimate mainly at the macro inputs and
+# behind the input ports (runs/hold_gap_1.rst), so their capturing clock pins
+# get extra hold uncertainty in the repairs of this stage and global route
+set guard_file [report_file 4_2_hold_guard.txt]
+set guards [open $guard_file w]
+foreach inst [$top getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        if {[regexp {^(clk|rclk|wclk)$} [[$pin getMTerm] getName]]} { puts $guards [list "[$inst getName]/[[$pin getMTerm] getName]" $macro_hold_guard] }
+    }
+}
+set port_nets {}
+foreach port [$top getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [regexp {^(clk|apb_clk|scan_en)$} [$port getName]]} continue
+    lappend port_nets [$port getNet]
+}
+set pending $port_nets
+set seen {}
+set captured {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[[$pin getMTerm] getName] in {D SI}} { dict set captured "[$inst getName]/CLK" 1 }
+        } elseif {![[$inst getMaster] isBlock]} {
+            foreach other [$inst getITerms] { if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] } }
+        }
+    }
+}
+foreach pin [dict keys $captured] { puts $guards [list $pin $port_hold_guard] }
+close $guards
+puts "hold guard: [dict size $captured] port registers, macro clock pins at $macro_hold_guard ps"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -504,7 +604,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set before [llength [$top getInsts]]
+hold_guard $guard_file 1
 repair_timing -hold -hold_margin $hold_margin
+hold_guard $guard_file 0
 set hold_buffers [expr {[llength [$top getInsts]] - $before}]
 detailed_placement
 global_connect

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_design.rpt]
@@ -43,7 +43,9 @@ estimate_parasitics -global_routing
 
 set before [llength [$top getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+hold_guard $build_dir/reports/4_2_hold_guard.txt 1
+repair_timing -hold -hold_margin $route_hold_margin
+hold_guard $build_dir/reports/4_2_hold_guard.txt 0
 set repair_buffers [expr {[llength [$top getInsts]] - $before}]
 global_route -start_incremental
 detailed_placement

@@ -34,9 +34,12 @@ puts [exec cat [report_file 5_3_repair_before_corners.txt]]
 # takes tens of minutes however small the change
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
     set report [open [report_file 5_3_repair.txt] w]
-    puts $report [format "no repair: setup %.1f ps, hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+    puts $report [format "no repair: setup %.1f ps, hold %.1f ps, no slew or capacitance miss on extracted wires" \
+        $setup_slack $hold_slack]
     close $report
     puts [exec cat [report_file 5_3_repair.txt]]
     save_stage 5_3_repair.odb
@@ -47,21 +50,48 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Each cell's master and place before the repair, to find what it changed
+# Each cell's master and place, and each net's pins, before the repair, to
+# find what it changed
+proc net_pins {net} { lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }] }
 set before {}
 foreach inst [$top getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set pins_before {}
+foreach net [$top getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
 
+set start [clock seconds]
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin
-detailed_placement
 
-# The wires of every net on a new, resized or moved cell are routed again
+# Unchanged cells are locked while the new and resized ones are legalized, so
+# that no other net loses its wires
+set locked {}
+foreach inst [$top getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# The wires of every net on a new, resized or moved cell, and of every net
+# whose pins changed, are routed again
 set changed_cells 0
 set changed_nets {}
+foreach net [$top getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set changed_nets $name $net }
+}
 foreach inst [$top getInsts] {
     set name [$inst getName]
     if {[string match {*FILLER*} [[$inst getMaster] getName]] || [string match {*DECAP*} [[$inst getMaster] getName]]} continue
@@ -102,6 +132,7 @@ if {![design_is_routed]} { error "nets are left unrouted" }
 
 set report [open [report_file 5_3_repair.txt] w]
 puts $report "cells new, resized or moved $changed_cells"
+puts $report "stage time [expr {[clock seconds] - $start}] s"
 puts $report "nets routed again [dict size $changed_nets]"
 puts $report "router violations $violations"
 puts $report "antenna violations $antenna_violations"

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/$block/place.tcl
 source flow/$block/scan.tcl
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR); file mkdir $build_dir/reports }
-open_stage 3_place.odb slow
+open_stage 3_place.odb {slow fast}
 set top [ord::get_db_block]
 
 proc driver_of {net} {
@@ -176,11 +176,102 @@ dict for {chain entry} $chains {
 puts "scan stitch: $stitched flops in [dict size $chains] chains"
 
 # ------------------------------------------------------------------------------
+# scan_en tree
+# ------------------------------------------------------------------------------
+
+# Halves a set of loads at the median across its wider side, in proportion to
+# the buffers that each half needs, until every part is within fanout and span
+proc regions {loads fanout span} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts  [expr {max(2, ([llength $loads] + $fanout - 1) / $fanout)}]
+    if {[llength $loads] <= $fanout && $width + $height <= [dbu $span]} { return [list $loads] }
+    set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set cut   [expr {[llength $loads] * ($parts / 2) / $parts}]
+    concat [regions [lrange $loads 0 $cut-1] $fanout $span] [regions [lrange $loads $cut end] $fanout $span]
+}
+
+# A region's buffer goes to the SE load nearest a point on the way from the
+# region's centroid to the port, which always lies on a row, and is
+# legalized from there
+proc region_site {loads pull} {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / double([llength $loads])}]
+    lassign [port_center scan_en] port_x port_y
+    set point [list [expr {round($x + $pull * ($port_x - $x))}] [expr {round($y + $pull * ($port_y - $y))}]]
+    lrange [lindex [lsort -integer -index 3 [lmap load $::enable_loads { list {*}$load [distance $point [lrange $load 1 2]] }]] 0] 1 2
+}
+
+# The port buffer becomes the root
+set enable_pins [lmap pin [[[$top findBTerm scan_en] getNet] getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+if {[llength $enable_pins] != 1 || ![string match $clock_buffer_pattern [[[[lindex $enable_pins 0] getInst] getMaster] getName]]} {
+    error "scan_en drives [llength $enable_pins] pins, not one port buffer"
+}
+set root [[lindex $enable_pins 0] getInst]
+$root swapMaster [[ord::get_db] findMaster $scan_enable_root]
+set root_net [[$root findITerm Y] getNet]
+
+# Every SE load, and any buffer between them and the root
+set enable_loads {}
+set old_buffers  {}
+set pending      [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[string match $clock_buffer_pattern [[$inst getMaster] getName]]} {
+            lappend old_buffers $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } else {
+            lappend enable_loads [list $pin {*}[center $inst]]
+        }
+    }
+}
+foreach load $enable_loads { [lindex $load 0] disconnect }
+foreach buffer $old_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Leaf buffers take the SE pins, each level above takes the buffers below it.
+# A buffer and its net never share a name, which Verilator rejects in the
+# scan shift simulation.
+set tree_levels {}
+set loads $enable_loads
+foreach {level cell fanout span pull} $scan_enable_levels {
+    set master [[ord::get_db] findMaster $cell]
+    set drivers {}
+    foreach part [regions $loads $fanout $span] {
+        set index [llength $drivers]
+        lassign [region_site $part $pull] x y
+        set buffer [odb::dbInst_create $top $master "scan_enable_${level}_buffer_$index"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $top "scan_enable_${level}_$index"]
+        [$buffer findITerm Y] connect $net
+        foreach load $part { [lindex $load 0] connect $net }
+        lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    lappend tree_levels $level $cell $fanout $span [lmap driver $drivers { [[lindex $driver 0] getInst] getName }]
+    set loads $drivers
+}
+if {[llength $loads] > $scan_enable_root_fanout} {
+    error "scan_en root would drive [llength $loads] buffers, more than $scan_enable_root_fanout"
+}
+foreach load $loads { [lindex $load 0] connect $root_net }
+puts "scan_en tree: [llength $enable_loads] loads, [join [lmap {level cell fanout span names} $tree_levels { format "%d %s" [llength $names] $level }] {, }] buffers"
+
+# ------------------------------------------------------------------------------
 # Legalization and repair
 # ------------------------------------------------------------------------------
 
-# scan_en is held at 0 in functional mode, so the placement repair left it
-# one net of some 5,500 loads; free, it gets its buffer tree here
+# scan_en is held at 0 in functional mode. It is freed here, so that repair
+# and the report see its tree as shift mode drives it.
 unset_case_analysis [get_ports scan_en]
 global_connect
 detailed_placement
@@ -209,5 +300,43 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $report
 puts [exec cat [report_file 4_1_scan_chains.txt]]
+
+# Worst slew at a pin at one corner, ps
+proc corner_slew {pin corner} {
+    array set keys [list -scenes $corner]
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} { set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}] }
+    }
+    return $worst
+}
+
+estimate_parasitics -placement
+set report [open [report_file 4_1_scan_enable.txt] w]
+puts $report "scan_en tree on placement parasitics, worst slew at the loads of each level"
+puts $report [format "%-8s %-20s %7s %7s %10s %8s %9s %9s" level cell buffers loads most_loads span_um slow_ps fast_ps]
+foreach {level cell fanout span names} [concat $tree_levels [list root $scan_enable_root {} {} [list [$root getName]]]] {
+    set loads  0
+    set most   0
+    set widest 0
+    set slow   0.0
+    set fast   0.0
+    foreach name $names {
+        set pins [lmap pin [[[[$top findInst $name] findITerm Y] getNet] getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+        set xs [lmap pin $pins { lindex [center [$pin getInst]] 0 }]
+        set ys [lmap pin $pins { lindex [center [$pin getInst]] 1 }]
+        incr loads [llength $pins]
+        set most   [expr {max($most, [llength $pins])}]
+        set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        foreach pin $pins {
+            set slow [expr {max($slow, [corner_slew [get_pins [$pin getName]] slow])}]
+            set fast [expr {max($fast, [corner_slew [get_pins [$pin getName]] fast])}]
+        }
+    }
+    puts $report [format "%-8s %-20s %7d %7d %10d %8.1f %9.1f %9.1f" $level $cell [llength $names] $loads $most [um $widest] $slow $fast]
+}
+close $report
+puts [exec cat [report_file 4_1_scan_enable.txt]]
 
 save_stage 4_1_scan.odb

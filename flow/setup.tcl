@@ -83,6 +83,18 @@ proc open_stage {file {corners {}}} {
     set_wire_rc_kit
 }
 
+# Extra hold uncertainty, for the flow's repair only, at the clock pins that a
+# guard file lists (pin and guard in ps), and its removal
+proc hold_guard {file apply} {
+    set guards [open $file]
+    while {[gets $guards line] >= 0} {
+        lassign $line pin guard
+        set value [expr {$apply ? $::hold_uncertainty + $guard : $::hold_uncertainty}]
+        set_clock_uncertainty -hold $value [get_pins $pin]
+    }
+    close $guards
+}
+
 # The kit gives M8 and M9 no resistance, which stops the grid analysis
 proc set_wire_rc_kit {} {
     source $::kit_dir/setRC.tcl

@@ -15,6 +15,12 @@ set clock_ndr_layers  {M4 M5 M6 M7}
 # because the tree builder gives a wide gated branch up to 150 ps of skew
 set clock_gate_fanout 48
 
+# Registers and gates farther than the reach from their tree driver get a
+# buffer for each cluster of the span, so that no clock pin ends a long leaf
+set leaf_split_buffer BUFx8_ASAP7_75t_L
+set leaf_reach        35.0
+set leaf_span         30.0
+
 # Registers are balanced up to the upper quartile of their clock's arrival at
 # the slow corner, within the tolerance: early leaf drivers get delay buffers.
 # The tree builder's late branches stay as built.
@@ -57,6 +63,12 @@ set macro_clock_tolerance 8
 # Repair
 # ------------------------------------------------------------------------------
 
-# Hold keeps a margin for the difference between estimated and extracted wires
-set setup_margin 0
-set hold_margin  10
+# Hold keeps a margin for the difference between estimated and extracted wires.
+# In run signoff-1 that difference at FF had a 95th percentile of 7 ps at
+# register inputs, 12.5 ps behind input ports and 29 ps at macro inputs, whose
+# clock pins and the port registers get a guard on top (runs/hold_gap_1.rst).
+set setup_margin     0
+set hold_margin      10
+set hold_uncertainty 8
+set macro_hold_guard 20
+set port_hold_guard  10

@@ -17,6 +17,13 @@ set routing_adjustment {
 }
 set congestion_iterations 100
 
+# Global route repairs hold with the tree's margin and guard, and slew with a
+# margin for extracted wires, on which SE pins rose by up to 18% in run
+# signoff-1
+set route_hold_margin  10
+set route_slew_margin  20
+set route_cap_margin   10
+
 # ------------------------------------------------------------------------------
 # Detailed route and fill
 # ------------------------------------------------------------------------------
@@ -40,6 +47,7 @@ foreach flavor {L R SL} {
 # extraction, which reads the same rules
 set repair_setup_margin 5
 set repair_hold_margin  5
+set repair_slew_margin  5
 
 # ------------------------------------------------------------------------------
 # Final
