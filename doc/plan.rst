@@ -499,3 +499,92 @@ and ``INVxp67`` inverters, and raises M1 to M7 wire capacitance by 12% in placem
 applies it to a copy of the installed platform under ``build/``. An ECO script on the frozen routed database
 replaces each banned instance with permitted cells, repairs timing at the new capacitance and reroutes, with
 outline, macros, pins and power grid unchanged.
+
+9.1 Banned cells
+~~~~~~~~~~~~~~~~
+
+A cell is banned when the Liberty function of one of its outputs is, over the inputs that it depends on, the XOR
+or XNOR of two or three inputs, or the majority or inverted majority of three. Every cell of the five Liberty
+groups that the flow loads (AO, INVBUF, OA, SIMPLE and SEQ) is classified in the R, L and SL flavors at SS, TT and
+FF, and each corner gives the same set. ``INVxp33`` and ``INVxp67`` are banned by name, since their function is a
+plain inverter. The banned cells are listed below by family, with their count in each flavor.
+
+==========  ====================================  ==========================================  ===  ===  ===
+Family      Cells                                 Output functions                            R    L    SL
+==========  ====================================  ==========================================  ===  ===  ===
+XOR         ``XOR2xp5``, ``XOR2x1``, ``XOR2x2``   Y = A ^ B                                   3    3    3
+XNOR        ``XNOR2xp5``, ``XNOR2x1``,            Y = !(A ^ B)                                3    3    3
+            ``XNOR2x2``
+Majority    ``MAJIxp5``, ``MAJx2``, ``MAJx3``     Y = AB + AC + BC, inverted in ``MAJIxp5``   3    3    3
+Full adder  ``FAx1``                              CON = !(AB + A CI + B CI),                  1    1    1
+                                                  SN = !(A ^ B ^ CI)
+Half adder  ``HAxp5``                             CON = !(AB), SN = !(A ^ B)                  1    1    1
+Inverter    ``INVxp33``, ``INVxp67``              Y = !A                                      2    2    2
+Total                                                                                         13   13   13
+==========  ====================================  ==========================================  ===  ===  ===
+
+The 39 cells are banned in every flavor, each name ending in ``_ASAP7_75t_R``, ``_L`` or ``_SL``. The full and
+half adders are banned with the gates, although their names name no XOR or majority, because their outputs are
+exactly those functions. The full adder's carry is the inverted majority and its sum the inverted three-input
+XOR, and the half adder's sum is an XNOR, so a netlist that kept them would keep the banned functions under
+other names. The names agree with the functions: no other cell of the five groups has a banned function, and
+every ``XOR2``, ``XNOR2``, ``MAJ``, ``MAJI``, ``FA`` and ``HA`` cell has one.
+
+The flow already leaves out every ``xp`` size, so the frozen database holds only the larger sizes. It contains
+1,757 banned instances, all LVT: 766 ``XNOR2x2``, 498 ``XOR2x2``, 492 ``MAJx2`` and one ``XNOR2x1`` (run
+signoff-1, counted in run kit-update-1).
+
+9.2 Wire capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+The capacitance of wires on M1 to M7 rises by 12%, and every resistance stays. The scaling of the two wire
+models is given below.
+
+========================================  ===========  ===========  ==========
+Item                                      Placement    Extraction   Resistance
+========================================  ===========  ===========  ==========
+M1 to M7, layer capacitance               x 1.12       x 1.12       unchanged
+Mean signal and clock wire                x 1.12       none         unchanged
+M8 and M9                                 none         x 1.00       unchanged
+Vias V1 to V8                             none         none         unchanged
+========================================  ===========  ===========  ==========
+
+The mean signal and clock wire capacitance of placement RC is scaled too, because it stands for wires on M1 to
+M7. In the extraction rules every capacitance belongs to the table of one wire layer, which gives that wire's
+coupling to its neighbours on the same layer and its fringe capacitance to the layers named above and below
+it. Both capacitance columns of every table of M1 to M7 are multiplied by 1.12, whatever the other layer, and
+the tables of M8 and M9 are kept, as are the distance and resistance columns and the resistance tables. A
+capacitance between M7 and M8 is therefore raised as seen from an M7 wire (tables such as ``Metal 7 UNDER 8``)
+and kept as seen from an M8 wire (``Metal 8 OVER 7``). M8 and M9 carry only the supplies, which are not
+extracted, so only the first reaches timing.
+
+9.3 Updated views
+~~~~~~~~~~~~~~~~~
+
+``make kit-update`` writes the update from the installed kit to ``build/kit_update/``, and only the files that
+change. It runs again only when the script or a kit file that it reads changes. The files are listed below.
+
+============================  ================================================================================
+File                          Contents
+============================  ================================================================================
+``lib/``                      SIMPLE and INVBUF Liberty of each flavor at SS, TT and FF, without the banned
+                              cells, 18 files
+``removed/``                  The same 18 files holding only the banned cells, each library renamed with
+                              ``_removed``
+``libs.txt``                  For each corner, flavor and group, the file to load, updated or installed
+``setRC.tcl``                 Placement RC
+``rcx_patterns.rules``        Extraction rules
+``banned.txt``                The 39 banned cells, one a line
+============================  ================================================================================
+
+The AO, OA and SEQ groups hold no banned cell and are loaded as installed. ECO sessions take the updated
+Liberty, wire RC and extraction rules in place of the installed ones by sourcing ``eco/kit_update.tcl`` after
+the flow's setup. The files of banned cells serve only to read the frozen netlist, which still holds them. The
+ECO's sign-off configuration loads the updated files at every corner, and the banned cells alone at TT, where
+cell functions are read for the equivalence check against the frozen synthesized netlist.
+
+``make check-kit`` compares the generated files with the installed kit. Every cell that is not banned must be
+unchanged, the capacitance ratio must be 1.12 on M1 to M7 and 1.00 elsewhere, and the ECO's sign-off corners
+must load the listed files. ``make check-eco`` holds the ECO database to the frozen one. It must contain no
+banned instance, every macro must keep its place and orientation, and the VDD and VSS special wiring must be
+unchanged.
