@@ -1,0 +1,80 @@
+# ==============================================================================
+# views.mk : hand-off views of the frozen and ECO blocks
+# ==============================================================================
+
+.PHONY: views views-frozen views-eco view-files
+
+# The ECO block is extracted with the kit update's rules, which raise wire
+# capacitance on M1 to M7
+KIT_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ECO_DB    ?= build/$(BLOCK)_eco/6_final.odb
+ECO_RULES ?= build/kit_update/rcx_patterns.rules
+
+# The kit update writes its rules beside its Liberty list
+ifdef KIT_DIR
+$(KIT_DIR)/rcx_patterns.rules: $(KIT_DIR)/libs.txt
+endif
+
+# Views of one database, which views-frozen and views-eco choose
+VIEW_DB    ?= $(BUILD)/6_final.odb
+VIEW_DIR   ?= $(dir $(VIEW_DB))views
+VIEW_RULES ?= $(KIT_RULES)
+VIEW_GDS   ?= $(VIEW_DB:.odb=.gds)
+
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func shift
+VIEW_SCRIPTS = flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl flow/views.tcl
+VIEW_RUN     = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) VIEW_RULES=$(VIEW_RULES) $(OPENROAD_RUN) flow/views.tcl
+
+VIEW_FILES = $(VIEW_DIR)/$(BLOCK).gds $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef $(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+# The frozen block first, so that two sessions never build its database at once
+views:
+	@$(MAKE) --no-print-directory views-frozen
+	@$(MAKE) --no-print-directory views-eco
+
+views-frozen:
+	@$(MAKE) --no-print-directory view-files VIEW_DB=$(BUILD)/6_final.odb VIEW_RULES=$(KIT_RULES)
+
+views-eco:
+	@$(MAKE) --no-print-directory view-files VIEW_DB=$(ECO_DB) VIEW_RULES=$(ECO_RULES)
+
+view-files: $(VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+# Each step logs to logs/ beside the views, records its runtime and stops the
+# build on an error
+define run_view
+	@mkdir -p $(VIEW_DIR)/logs
+	@echo "view $(1) of $(VIEW_DB)"
+	@start=$$(date +%s); \
+	$(2) > $(VIEW_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(VIEW_DIR)/logs/$(1).log; echo "view $(1) failed, see $(VIEW_DIR)/logs/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(VIEW_DIR)/logs/runtime_$(1).txt
+endef
+
+$(VIEW_DIR)/$(BLOCK).gds: $(VIEW_GDS)
+	$(call run_view,gds,{ cp $< $@.tmp && mv $@.tmp $@; })
+
+$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DB) $(VIEW_SCRIPTS)
+	$(call run_view,lef,VIEW_STEP=lef $(VIEW_RUN))
+
+$(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DB) $(VIEW_SCRIPTS)
+	$(call run_view,netlist,VIEW_STEP=netlist $(VIEW_RUN))
+
+$(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DB) $(VIEW_RULES) $(VIEW_SCRIPTS)
+	$(call run_view,spef_$*,VIEW_STEP=spef VIEW_CORNER=$* $(VIEW_RUN))
+
+$(VIEW_DIR)/$(BLOCK)_%.lib: $(VIEW_DIR)/$(BLOCK)_%.spef constraints/func.sdc
+	$(call run_view,lib_$*,VIEW_STEP=lib VIEW_CORNER=$* $(VIEW_RUN))
+
+$(VIEW_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef)
+	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_RUN))
