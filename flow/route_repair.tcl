@@ -63,7 +63,15 @@ foreach net [$top getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# The fill is recorded before it is removed. A new fill of free choice put
+# decap cells where filler cells had been, over routed M1, and the router's
+# first pass then met 494,000 violations.
 set start [clock seconds]
+set fills {}
+foreach inst [$top getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    lappend fills [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
@@ -108,7 +116,34 @@ dict for {name net} $changed_nets {
 puts "route repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file [report_file 5_3_repair_congestion.rpt]
 
-filler_placement $fill_cells
+# Old fill that no cell overlaps goes back where it was, and the gaps left by
+# moved or removed cells take filler cells, which draw nothing on M1 but the
+# rails
+set row_cells {}
+foreach inst [$top getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach fill $fills {
+    lassign $fill name master x y orient
+    set x_end [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $row_cells $y]} {
+        foreach span [dict get $row_cells $y] {
+            if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} { set free 0; break }
+        }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $top $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+puts "route repair: [llength $fills] fill cells before, $restored put back"
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
 global_connect
 check_placement -verbose
 check_supplies
