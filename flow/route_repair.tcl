@@ -116,9 +116,10 @@ dict for {name net} $changed_nets {
 puts "route repair: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file [report_file 5_3_repair_congestion.rpt]
 
-# Old fill that no cell overlaps goes back where it was, and the gaps left by
-# moved or removed cells take filler cells, which draw nothing on M1 but the
-# rails
+# Old fill that no cell overlaps goes back where it was, and the sites left
+# free by moved or removed cells take one-site filler cells, which draw nothing
+# on M1 but the rails. The detailed placer's own fill would not see the cells
+# put back.
 set row_cells {}
 foreach inst [$top getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -140,10 +141,30 @@ foreach fill $fills {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    dict lappend row_cells $y [list $x $x_end]
     incr restored
 }
-puts "route repair: [llength $fills] fill cells before, $restored put back"
-filler_placement [lsearch -all -inline $fill_cells FILLER*]
+set filler [[ord::get_db] findMaster $repair_filler]
+set added 0
+foreach row [$top getRows] {
+    lassign [$row getOrigin] x y
+    set site_width [[$row getSite] getWidth]
+    set row_end [expr {$x + [$row getSiteCount] * $site_width}]
+    set spans [expr {[dict exists $row_cells $y] ? [lsort -integer -index 0 [dict get $row_cells $y]] : {}}]
+    lappend spans [list $row_end $row_end]
+    foreach span $spans {
+        lassign $span span_start span_end
+        for {} {$x + $site_width <= min($span_start, $row_end)} {incr x $site_width} {
+            set inst [odb::dbInst_create $top $filler "FILLER_repair_$added"]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr added
+        }
+        set x [expr {max($x, $span_end)}]
+    }
+}
+puts "route repair: [llength $fills] fill cells before, $restored put back, $added one-site filler cells added"
 global_connect
 check_placement -verbose
 check_supplies
