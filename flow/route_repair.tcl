@@ -144,7 +144,7 @@ foreach fill $fills {
     dict lappend row_cells $y [list $x $x_end]
     incr restored
 }
-set filler [[ord::get_db] findMaster $repair_filler]
+set filler [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
 set added 0
 foreach row [$top getRows] {
     lassign [$row getOrigin] x y

@@ -48,7 +48,6 @@ foreach flavor {L R SL} {
 set repair_setup_margin 5
 set repair_hold_margin  5
 set repair_slew_margin  5
-set repair_filler       FILLERxp5_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Final
