@@ -30,6 +30,53 @@ read_spef -corner fast $build_dir/5_3_repair_before.spef
 report_corners [report_file 5_3_repair_before_corners.txt]
 puts [exec cat [report_file 5_3_repair_before_corners.txt]]
 
+# ------------------------------------------------------------------------------
+# Hold by threshold voltage
+# ------------------------------------------------------------------------------
+
+# On this database the detailed router takes every net again from its guide,
+# whatever was changed, so a repair that adds or moves cells costs a full
+# route. Hold misses are mended first by swapping LVT cells on their paths to
+# RVT, which keeps footprint and pins, so that no wire changes. A cell is
+# swapped only while its own setup slack stays above the guard.
+proc slower_master {master} {
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R} name]} { return NULL }
+    [ord::get_db] findMaster $name
+}
+set vt_passes      8
+set vt_setup_guard 30
+set vt_swaps       0
+for {set pass 1} {$pass <= $vt_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay min -slack_max $repair_hold_margin -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    # Paths are read whole before any other timing query, which would free them
+    set candidates {}
+    foreach path $paths {
+        lappend candidates [lmap point [lreverse [get_property $path points]] { get_full_name [get_property $point pin] }]
+    }
+    set chosen {}
+    foreach pins $candidates {
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[slower_master [$inst getMaster]] eq "NULL" || [get_property $pin slack_max] < $vt_setup_guard} continue
+            dict set chosen [$inst getName] $inst
+            break
+        }
+    }
+    set swapped 0
+    dict for {name inst} $chosen {
+        $inst swapMaster [slower_master [$inst getMaster]]
+        incr swapped
+    }
+    incr vt_swaps $swapped
+    puts [format "hold by Vt, pass %d: %d cells to RVT, hold %.1f ps, setup %.1f ps" $pass $swapped \
+        [sta::worst_slack -min] [sta::worst_slack -max]]
+    if {!$swapped} break
+}
+report_corners [report_file 5_3_repair_vt_corners.txt]
+
 # A clean block is kept as it is, since each detailed route of this block
 # takes tens of minutes however small the change
 set setup_slack [sta::worst_slack -max]
@@ -38,8 +85,9 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
     set report [open [report_file 5_3_repair.txt] w]
-    puts $report [format "no repair: setup %.1f ps, hold %.1f ps, no slew or capacitance miss on extracted wires" \
+    puts $report [format "no routed repair: setup %.1f ps, hold %.1f ps, no slew or capacitance miss on extracted wires" \
         $setup_slack $hold_slack]
+    puts $report "cells swapped to RVT $vt_swaps"
     close $report
     puts [exec cat [report_file 5_3_repair.txt]]
     save_stage 5_3_repair.odb
