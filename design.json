@@ -51,8 +51,8 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset,apb_reset",
-      "+test=full_set",
-      "+test=forward",
+      "+test=full_set,victim_timing",
+      "+test=forward,hold_timing",
       "+test=zero_length,overrun",
       "+test=registers",
       "+test=errors,models",
