@@ -37,6 +37,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
+# Short end segments of a wire are kept as drawn: unjoined, the reader dropped
+# four of them on M2 in run signoff-2
+options.lefdef_config.joined_paths = True
+
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
