@@ -22,7 +22,7 @@ VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff \
-        scan-shift own-checks final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
+        scan-shift own-checks routed-picture final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
 
 all: flow
@@ -57,7 +57,7 @@ CTS_INPUTS          = $(COMMON) flow/cts.tcl flow/corner_report.tcl flow/scan_or
 GLOBAL_ROUTE_INPUTS = $(COMMON) flow/global_route.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/cts.tcl \
                       flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/4_2_cts.odb
 ROUTE_INPUTS        = $(COMMON) flow/route.tcl flow/$(BLOCK)/route.tcl $(BUILD)/5_1_global_route.odb
-REPAIR_INPUTS       = $(COMMON) flow/route_repair.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/place.tcl \
+REPAIR_INPUTS       = $(COMMON) flow/route_repair.tcl flow/route_repair_save.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/place.tcl \
                       $(SDC_FILES) $(BUILD)/5_2_route.odb
 FINAL_INPUTS        = $(COMMON) flow/final.tcl flow/corner_report.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/place.tcl \
                       $(SDC_FILES) $(BUILD)/5_3_repair.odb
@@ -121,7 +121,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route
 	$(call run_stage,5_2_route,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
 $(BUILD)/5_3_repair.odb: $(BUILD)/stamps/repair
+	@rm -f $(BUILD)/reports/5_3_repair_swaps.txt
 	$(call run_stage,5_3_repair,$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_repair.tcl)
+	@if [ -f $(BUILD)/reports/5_3_repair_swaps.txt ]; then \
+	  $(OPENROAD_RUN) flow/route_repair_save.tcl > $(BUILD)/logs/5_3_repair_save.log 2>&1 || { tail -n 20 $(BUILD)/logs/5_3_repair_save.log; exit 1; }; fi
 
 # The final stage also writes the DEF, netlist and SPEF beside the database
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final
@@ -170,6 +173,10 @@ slvt-share: $(BUILD)/3_place.odb
 	SLVT_INPUT=$< $(OPENROAD_RUN) flow/slvt_share.tcl
 
 picture: $(BUILD)/3_place.png
+
+# The routed block as drawn from its GDS, for the README
+routed-picture: final-files
+	$(PYTHON_EXE) flow/routed_picture.py $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_DB=$< PICTURE_BOXES=$(BUILD)/3_place.boxes $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log

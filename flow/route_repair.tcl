@@ -30,6 +30,12 @@ read_spef -corner fast $build_dir/5_3_repair_before.spef
 report_corners [report_file 5_3_repair_before_corners.txt]
 puts [exec cat [report_file 5_3_repair_before_corners.txt]]
 
+# Each cell's master before the Vt swaps
+set before {}
+foreach inst [$top getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # ------------------------------------------------------------------------------
 # Hold by threshold voltage
 # ------------------------------------------------------------------------------
@@ -90,7 +96,18 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses ==
     puts $report "cells swapped to RVT $vt_swaps"
     close $report
     puts [exec cat [report_file 5_3_repair.txt]]
-    save_stage 5_3_repair.odb
+
+    # Extraction dropped every wire's patches from this session's database, so
+    # the swaps go to a list that flow/route_repair_save.tcl applies to the
+    # routed database as it was written
+    set swaps [open [report_file 5_3_repair_swaps.txt] w]
+    foreach inst [$top getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            puts $swaps [list $name [[$inst getMaster] getName]]
+        }
+    }
+    close $swaps
     exit
 }
 
