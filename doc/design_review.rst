@@ -104,8 +104,8 @@ The findings and their coverage are listed in the table below. Bench runs are na
      - The plan listed an own script for skew at port registers, which the sign-off command checks.
      - medium
      - The script is dropped.
-     - Sign-off clocks check.
-     - passes for port skew (54.3 ps, run signoff-1). The same check fails on the slew of seven clock pins
+     - Sign-off clocks check, port skew items.
+     - passes for port skew (54.3 ps in run signoff-1); the clocks check passes in run signoff-2
 
 3 Later findings
 ----------------
@@ -215,7 +215,51 @@ The notes taken into the plan are listed in the table below.
      - Cell counts in the run records.
      - 32,930 placed cells without taps at global routing, hold buffers included (run signoff-1)
 
-6 Not adopted
+6 Closure changes
+-----------------
+
+The misses of the first full run (run signoff-1) led to the flow changes listed in the table below. Each changes
+the layout but not the RTL, which stays frozen at commit ``9f13f45``. The covering run of each is run signoff-2,
+a clean clone of commit ``2586333`` taken through ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 20 14
+
+   * - Item
+     - Miss
+     - Change
+     - Record
+     - Status
+   * - CL-1
+     - Hold by up to 11.8 ps at FF on extracted wires, at the count banks' write addresses and behind input
+       ports.
+     - Extra hold uncertainty for the flow's repairs at the macro clock pins (20 ps) and the registers behind
+       input ports (10 ps). The route repair stage locks unchanged cells and reroutes only the nets it changed.
+     - ``hold_gap_1.rst``
+     - passes: hold +5.0 ps at FF extracted, after 8 Vt swaps in the route repair; the sign-off slack check passes
+   * - CL-2
+     - Slew on the ``scan_en`` tree up to 0.377 ns against 0.32 ns.
+     - A designed tree of leaf, region, trunk and spine buffers, at most 24 loads a leaf.
+     - ``scan_order_1.rst``
+     - passes: SE pins at most 131.5 ps at SS extracted; the sign-off electrical check passes
+   * - CL-3
+     - Clock slew up to 102 ps at TT against 60 ps, on registers hung 45 to 75 um from a branch buffer.
+     - Sinks beyond 35 um of their tree driver get a buffer for each 30 um cluster ahead of balancing.
+     - ``signoff_2.rst``
+     - passes: at most 52.3 ps at TT extracted; the sign-off clocks check passes
+   * - CL-4
+     - 6,559 hold buffers after the tree, about 3,000 of them on SI pins.
+     - Chains restitched leaf by leaf after the tree.
+     - ``scan_order_1.rst``
+     - done: 3,868 hold buffers after the tree and 777 at global route, against 6,559 and 1,628
+   * - CL-5
+     - Detailed routing took about 100 minutes.
+     - M5 over the standard cells at 10.8 um, half the macro pitch.
+     - ``route_4.rst``
+     - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103 minutes with 7% more wire
+
+7 Not adopted
 -------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.

@@ -53,3 +53,25 @@ own, so each macro has a grid whose straps keep the core's phase. This halves th
 trial (M3 landing shapes 7,884 to 4,503 on VDD), and leaves the macros' M5 and M6 as in run signoff-1. The gain
 expected is most of the trial's first-iteration gain. The second suspect, the line manager's packed flop arrays in
 the north-west, was not tested. Static IR drop of the new grid is measured by the sign-off run that follows.
+
+4 Run signoff-2
+---------------
+
+Run signoff-2 routed with the new grid, but also with the changes of the same commit: 425 ``scan_en`` tree
+buffers, chains ordered by clock leaf (about three times the chain wire), 46 clock leaf splits and 2,700 fewer
+hold buffers. Its detailed route ended with no violation after seven iterations, as in run signoff-1, and took
+no less time. The machine carried other routing and proof jobs throughout.
+
+=============================  ===============  ===============
+Figure                         signoff-1        signoff-2
+=============================  ===============  ===============
+Placed cells at global route   32,930           29,809
+Signal wire after routing      391,429 um       418,712 um
+Iteration 0, processor time    3 h 08 min       3 h 21 min
+Iteration 1, processor time    3 h 42 min       4 h 07 min
+Whole route, elapsed           102 min          103 min
+=============================  ===============  ===============
+
+With 7% more wire on a loaded machine the grid's gain does not show in the whole run, and this run cannot
+separate the two. Router time therefore stays an open item. The line manager's flop arrays remain the untested
+suspect.

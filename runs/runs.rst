@@ -123,6 +123,46 @@ are standard cells without taps.
      - 0
      - 32,930
      - route_1.rst, signoff_1.rst
+   * - route-4
+     - signoff-1's global route, M5 and M6 straps at half density
+     - detailed route trial, two iterations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,162
+     - 32,930
+     - route_4.rst
+   * - gr-1
+     - working tree: new grid, scan_en tree, leaf splits, 22 ps hold margin at global route
+     - global route, stopped in hold repair after 30 minutes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 31,582 before repair
+     - hold_gap_1.rst
+   * - gr-2
+     - as gr-1 with chains by clock leaf and the hold guard, 10 ps margin
+     - global route
+     - +39.3
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 29,809
+     - hold_gap_1.rst
+   * - signoff-2
+     - clean clone of 2586333, ``make signoff``; route repair from 44a6d44
+     - GDS and full sign-off run
+     - +39.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 29,809
+     - signoff_2.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -140,4 +180,9 @@ models_1.rst           Message model error and the held-post fix
 mutants_1.rst          Mutant rounds and the bench traffic that raised them
 own_checks_1.rst       The project's own checks, each seen to fail on a bad input
 signoff_1.rst          First full sign-off run on the routed block
+signoff_2.rst          Closure run of the frozen block
+route_4.rst            Detailed route trial on a sparser supply grid
+hold_gap_1.rst         Hold slack on estimated against extracted wires, by endpoint
+kit_update_1.rst       Kit update views and their check
+scan_order_1.rst       scan_en tree and scan chains ordered by clock leaf (runs scan-0a to scan-1c)
 =====================  ==========================================================
