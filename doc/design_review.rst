@@ -257,7 +257,7 @@ a clean clone of commit ``2586333`` taken through ``make signoff``.
      - Detailed routing took about 100 minutes.
      - M5 over the standard cells at 10.8 um, half the macro pitch.
      - ``route_4.rst``
-     - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103 minutes with 7% more wire
+     - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103 minutes with 7% more wire, and its VSS drop rose to 2.14% against 2%
 
 7 Not adopted
 -------------

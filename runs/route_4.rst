@@ -75,3 +75,7 @@ Whole route, elapsed           102 min          103 min
 With 7% more wire on a loaded machine the grid's gain does not show in the whole run, and this run cannot
 separate the two. Router time therefore stays an open item. The line manager's flop arrays remain the untested
 suspect.
+
+The sign-off run of run signoff-2 read 2.14% of static drop on VSS, against 2%, at a clock buffer in the count
+strip at the north edge (15 mV), where run signoff-1 read 1.25%. The standard cells between the count banks draw
+through M5 straps that are now twice as far apart. The decision above does not hold as it stands.

@@ -85,7 +85,17 @@ after ``extract_parasitics``. The stage now writes its swaps to a list, and ``fl
 applies them to the routed database as it was written. Neither fix has been through a sign-off run, and both
 items stand in ``signoff/pending``.
 
+Static IR drop failed on VSS:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 1150 s
+        fail drop/VSS: 2.1426 % (at most 2), 15 mV at macro_clock_buffer_count_2 (222.588, 149.58)
+
+It follows from the grid of this run, with M5 at 10.8 um over the standard cells (``route_4.rst``), and stands in
+``signoff/pending`` with no fix yet.
+
 The checks that passed in this run include setup and hold at SS, TT and FF in both modes, clock slew and port
 skew, slew and capacitance, equivalence, placement, grid, crossings, power, bench and coverage. The run had not
-finished DRC, IR drop, gate-level simulation and mutants when this record was written, so ``runs/signoff.csv``
+finished DRC, gate-level simulation and mutants when this record was written, so ``runs/signoff.csv``
 holds no row of it.

@@ -32,6 +32,10 @@ stages, each now fixed in the flow but not run again, and each in `signoff/pendi
 - lvs: four short M2 end segments of the database were dropped from the GDS by the DEF reader that streams it.
   `flow/gds.py` now reads with joined paths, which clears the reader's warnings.
 
+It also failed static IR drop on VSS, 2.14% against 2%, at a clock buffer in the count strip at the north edge.
+The cause is the grid change of this run, which took M5 to 10.8 um over the standard cells (run signoff-1 read
+1.25%). That item is open in `signoff/pending`, with no fix yet.
+
 Slack, clocks, electrical, equivalence, placement, grid, crossings, power, bench and coverage pass in that run.
 The own checks (scan shift through all nine chains, four-state check, latency, SLVT share, floorplan and scan
 targets) pass on the final database.
@@ -57,9 +61,9 @@ The table below gives the targets against run signoff-2 unless it names another 
 | Byte-count loop (t+6) | 118 ps (plan) | 160.0 ps, extracted | final stage report |
 | Port budgets and skew at port registers | 410, 470, 590 and 650 ps; APB 4 ns; skew within 58.8 ps | met; `sdc`, `constrained`, `exceptions` and `clocks` pass | `signoff run` |
 | SLVT share | <= 32% of cells | passes (`make own-checks`) | `flow/slvt_share.tcl` |
-| Outline | die 45,910 to 46,840 um2, 2:1 | die 302.40 x 153.36 um (46,376 um2) | `signoff run`, goals |
+| Outline | die 45,910 to 46,840 um2, 2:1 | die 302.40 x 153.36 um (46,376 um2) | `make check-floorplan` |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
-| Static IR drop | <= 2% per rail | `power` passes; the `ir` figure is in `runs/signoff.csv` | `signoff run` |
+| Static IR drop | <= 2% per rail | VDD passes; VSS 2.14% (15 mV) in the count strip: missed | `signoff run` |
 | Routing, DRC and LVS | no class of error beyond a stock block's | routing fails on wire patches lost after extraction, LVS on four M2 segments missing from the GDS (`signoff/pending`) | `signoff run` |
 | Cells | about 50,000 placed (estimate) | 29,809 placed at global routing, 3,868 + 777 hold buffers | run signoff-2 |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`, ordered by clock leaf | `make own-checks` (scan shift) |
@@ -89,6 +93,8 @@ level's grid. The stage figures are the final stage's own report on the same ext
 - Run signoff-2 was continued in its clone after the route repair stage was fixed three times, once with a stage
   stamp set back by hand (`runs/signoff_2.rst`). One `make signoff` from a clean checkout of the present commit
   has not been run.
+- Static IR drop on VSS is 2.14% against 2% after the sparser M5 over the standard cells. The count strip at
+  the north edge needs denser straps again, and that grid is the one the kit update must keep.
 - Detailed routing takes about 100 minutes. Halving the M5 straps over the standard cells cut a trial's first
   iteration by a third of its processor time (`runs/route_4.rst`), but the whole route of run signoff-2, with 7%
   more wire, took as long as before. The line manager's packed flop arrays in the north-west are the untested
