@@ -82,8 +82,10 @@ The GDS stage's log shows KLayout's DEF reader joining four M2 paths "because of
 segments", at the places the LVS item names. ``flow/gds.py`` now reads with joined paths, and a stream of the
 same DEF gave no such warning. The routing markers come from the route repair stage, which saved its database
 after ``extract_parasitics``. The stage now writes its swaps to a list, and ``flow/route_repair_save.tcl``
-applies them to the routed database as it was written. Neither fix has been through a sign-off run, and both
-items stand in ``signoff/pending``.
+applies them to the routed database as it was written. In a clone of commit ``f4407b8``, the routed database of this
+run was taken through the fixed route repair, the final stage and the GDS by their scripts, and ``signoff run
+--only routing,lvs`` passed both checks on the result (each failed only on its pending row, which is now
+removed).
 
 Static IR drop failed on VSS:
 

@@ -24,7 +24,8 @@ from RTL to a routed block with no router violation, and its route repair, final
 `44a6d44` in the same clone after the route repair stage was fixed (`runs/signoff_2.rst`). On extracted wires it
 meets setup and hold at every corner, clock slew and the `scan_en` tree's slew, with no routed repair: the route
 repair stage mended 7 hold endpoints by swapping 8 cells to RVT. The sign-off run found two faults of the last
-stages, each now fixed in the flow but not run again, and each in `signoff/pending`:
+stages. Both are fixed in the flow. A check run (`signoff run --only routing,lvs`) on the final database rebuilt
+from the same routed database by the fixed stages in a clone of commit `f4407b8` passed both:
 
 - routing: the route repair stage saved its database after extraction, which drops every wire's patches, so the
   routing check counted 14,913 minimum-area and 2,911 corner-spacing markers. The stage now applies its swaps to
@@ -64,7 +65,7 @@ The table below gives the targets against run signoff-2 unless it names another 
 | Outline | die 45,910 to 46,840 um2, 2:1 | die 302.40 x 153.36 um (46,376 um2) | `make check-floorplan` |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | `make check-floorplan` |
 | Static IR drop | <= 2% per rail | VDD passes; VSS 2.14% (15 mV) in the count strip: missed | `signoff run` |
-| Routing, DRC and LVS | no class of error beyond a stock block's | routing fails on wire patches lost after extraction, LVS on four M2 segments missing from the GDS (`signoff/pending`) | `signoff run` |
+| Routing, DRC and LVS | no class of error beyond a stock block's | routing and LVS pass on the rebuilt final database (check run after signoff-2); DRC not finished in run signoff-2 | `signoff run --only routing,lvs` |
 | Cells | about 50,000 placed (estimate) | 29,809 placed at global routing, 3,868 + 777 hold buffers | run signoff-2 |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`, ordered by clock leaf | `make own-checks` (scan shift) |
 | Bench | every run passes | 12 of 12 runs | `signoff run --only bench` |
@@ -79,8 +80,8 @@ level's grid. The stage figures are the final stage's own report on the same ext
 
 ## Open items
 
-- Routing and LVS of run signoff-2 (`signoff/pending`): both faults are fixed in the flow and neither fix has
-  been checked by a sign-off run. The next `make signoff` from a clean checkout is the check.
+- Routing and LVS of run signoff-2: both faults are fixed in the flow and passed a check run on the rebuilt final
+  database. A full `make signoff` from a clean checkout has not run since.
 
 - The plan keeps 118 ps of setup slack at SS on the range compare, the 64-bit add and the byte-count loop for the
   kit update. Run signoff-2 keeps 103.9 and 64.9 ps on the first two. The worst add path starts at
