@@ -602,7 +602,9 @@ puts "hold guard: [dict size $captured] port registers, macro clock pins at $mac
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "stage guard: [stage_guard 1] clock pins at $stage_guard ps"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+stage_guard 0
 set before [llength [$top getInsts]]
 hold_guard $guard_file 1
 repair_timing -hold -hold_margin $hold_margin

@@ -42,7 +42,9 @@ global_route -end_incremental -congestion_report_file [report_file 5_1_congestio
 estimate_parasitics -global_routing
 
 set before [llength [$top getInsts]]
+puts "stage guard: [stage_guard 1] clock pins at $stage_guard ps"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+stage_guard 0
 hold_guard $build_dir/reports/4_2_hold_guard.txt 1
 repair_timing -hold -hold_margin $route_hold_margin
 hold_guard $build_dir/reports/4_2_hold_guard.txt 0

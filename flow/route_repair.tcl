@@ -44,7 +44,8 @@ foreach inst [$top getInsts] {
 # whatever was changed, so a repair that adds or moves cells costs a full
 # route. Hold misses are mended first by swapping LVT cells on their paths to
 # RVT, which keeps footprint and pins, so that no wire changes. A cell is
-# swapped only while its own setup slack stays above the guard.
+# swapped only while its own setup slack stays above the guard, read with the
+# stage guard on, so that the guarded stages keep the plan's margin.
 proc slower_master {master} {
     if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R} name]} { return NULL }
     [ord::get_db] findMaster $name
@@ -52,6 +53,7 @@ proc slower_master {master} {
 set vt_passes      8
 set vt_setup_guard 30
 set vt_swaps       0
+stage_guard 1
 for {set pass 1} {$pass <= $vt_passes} {incr pass} {
     set paths [find_timing_paths -path_delay min -slack_max $repair_hold_margin -group_path_count 500 -endpoint_path_count 1]
     if {![llength $paths]} break
@@ -81,6 +83,7 @@ for {set pass 1} {$pass <= $vt_passes} {incr pass} {
         [sta::worst_slack -min] [sta::worst_slack -max]]
     if {!$swapped} break
 }
+stage_guard 0
 report_corners [report_file 5_3_repair_vt_corners.txt]
 
 # A clean block is kept as it is, since each detailed route of this block
@@ -140,7 +143,9 @@ foreach inst [$top getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
+stage_guard 1
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+stage_guard 0
 repair_timing -hold -hold_margin $repair_hold_margin
 
 # Unchanged cells are locked while the new and resized ones are legalized, so

@@ -95,6 +95,27 @@ proc hold_guard {file apply} {
     close $guards
 }
 
+# Extra setup uncertainty, for the flow's repair only, at the clock pins of
+# the registers and macros that end the guarded pipeline stages, and its
+# removal. Repairs after placement work to zero slack elsewhere, and these
+# stages keep the plan's margin for the kit update only through the guard.
+proc stage_guard {apply} {
+    set clock_pins {}
+    foreach stage $::guarded_stages {
+        foreach pin [get_pins [dict get $::stage_endpoints $stage]] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            foreach name {CLK clk wclk rclk} {
+                set clock [get_pins -quiet $cell/$name]
+                if {[llength $clock]} { dict set clock_pins $cell/$name $clock }
+            }
+        }
+    }
+    if {![dict size $clock_pins]} { error "stage guard: no clock pin found" }
+    set value [expr {$apply ? $::setup_uncertainty + $::stage_guard : $::setup_uncertainty}]
+    set_clock_uncertainty -setup $value [dict values $clock_pins]
+    return [dict size $clock_pins]
+}
+
 # The kit gives M8 and M9 no resistance, which stops the grid analysis
 proc set_wire_rc_kit {} {
     source $::kit_dir/setRC.tcl

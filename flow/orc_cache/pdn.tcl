@@ -7,28 +7,25 @@
 # ------------------------------------------------------------------------------
 
 # Drop is worst where the small macros draw 7 to 9 uW/um2 (count strip, tags).
-# The M6 pitch is half that of M5 over the macros, because the drop at the
-# macros' supply pins fell from 15.5 to 10.6 mV at the slow corner when it was
-# halved. Over the standard cells M5 runs at twice its macro pitch: each M5
-# strap there lands a V2 to V4 stack on every rail, and the stacks cost the
-# detailed router about a third of its time (runs/route_2.rst). Each VDD and
-# VSS pair sits at minimum spacing on M1 to M7, and M8 and M9 interleave the
-# two nets evenly.
-set rail_width     0.018
-set rail_pitch     0.54
-set m5_width       0.12
-set m5_pitch       10.8
-set m5_macro_pitch 5.4
-set m5_offset      0.300
-set m6_width       0.288
-set m6_pitch       2.7
-set m7_width       0.544
-set m7_pitch       12.96
-set m8_width       1.6
-set m8_pitch       10.8
-set m9_width       1.6
-set m9_pitch       10.8
-set macro_halo     {1.08 1.08 1.08 1.08}
+# The M6 pitch is half that of M5, because the drop at the macros' supply pins
+# fell from 15.5 to 10.6 mV at the slow corner when it was halved. M5 at twice
+# this pitch over the standard cells (run signoff-2) read 2.14% of static drop
+# on VSS at the count strip's north edge, against 1.25% with this grid in run
+# signoff-1, and routed no faster (runs/signoff_2.rst).
+# Each VDD and VSS pair sits at minimum spacing on M1 to M7, and M8 and M9
+# interleave the two nets evenly.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width   0.12
+set m5_pitch   5.4
+set m6_width   0.288
+set m6_pitch   2.7
+set m7_width   0.544
+set m7_pitch   12.96
+set m8_width   1.6
+set m8_pitch   10.8
+set m9_width   1.6
+set m9_pitch   10.8
 
 # V6 cuts need 45 nm of spacing and V8 cuts 57 nm, wider than the arrays
 # that pdngen draws by default
@@ -51,7 +48,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 1.0
@@ -68,23 +65,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Macros
 # ------------------------------------------------------------------------------
 
-# pdngen drops the core's M5 straps inside a macro grid that draws M5 of its
-# own, so each macro gets a grid whose straps keep the core's phase at the
-# macro pitch and drop onto its M4 supply pins. The grid command parses an
-# instance name twice, so its brackets are escaped once more.
-set block  [ord::get_db_block]
-set core_x [um [[$block getCoreArea] xMin]]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name   [$inst getName]
-    set grid   macro_[$inst getId]
-    set offset [expr {fmod($core_x + $m5_offset - [um [[$inst getBBox] xMin]] + 100 * $m5_macro_pitch, $m5_macro_pitch)}]
-    define_pdn_grid -name $grid -voltage_domains Core -macro -halo $macro_halo -grid_over_boundary \
-        -instances [list [string map {"\\[" "\\\\\\[" "\\]" "\\\\\\]"} $name]]
-    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_macro_pitch -offset $offset \
-        -starts_with GROUND
-    add_pdn_connect -grid $grid -layers {M4 M5}
-    add_pdn_connect -grid $grid -layers {M5 M6}
-}
+# Core M5 straps cross every macro and drop onto its M4 supply pins
+define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -18,8 +18,9 @@ set routing_adjustment {
 set congestion_iterations 100
 
 # Global route repairs hold with the tree's margin and guard, and slew with a
-# margin for extracted wires, on which SE pins rose by up to 18% in run
-# signoff-1
+# margin for extracted wires. On nets of many branches extraction read up to
+# 2.8 times the estimated slew in run signoff-1 (runs/scan_order_1.rst), which
+# no margin covers, so the scan_en tree is designed with short leaves instead.
 set route_hold_margin  10
 set route_slew_margin  20
 set route_cap_margin   10
