@@ -21,7 +21,7 @@ SIGNOFF    ?= signoff
 VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff \
+.PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff signoff-frozen \
         scan-shift own-checks routed-picture final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
 
@@ -224,10 +224,19 @@ own-checks:
 
 # The whole flow from a clean checkout to GDS, the own checks, then the
 # sign-off command in both modes, recorded in runs/signoff.csv
-signoff: $(BUILD)/6_final.gds
+signoff-frozen: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+# The frozen block, then the kit update's ECO on its final database (eco/eco.mk),
+# each signed off against its own configuration. The ECO runs even when the
+# frozen block's sign-off fails, and the target fails if either does.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Bench, its design rules, coverage and the mutants, on the RTL alone

@@ -270,8 +270,9 @@ release starts only when the engine is idle, because an APB reset can end the ac
 5.4 Scan
 ~~~~~~~~
 
-Scan is mux-D, with eight chains on ``clk`` and one on ``apb_clk``, stitched by placement. Clock gates are
-``ICGx1`` cells whose SE pin is ``scan_en``. No chain ends on a synchronizer's first stage.
+Scan is mux-D, with eight chains on ``clk`` and one on ``apb_clk``, stitched first by placement and again by
+clock leaf after the tree. Clock gates are ``ICGx1`` cells whose SE pin is ``scan_en``. No chain ends on a
+synchronizer's first stage.
 
 Synthesis maps every flop to a ``DFFHQN`` cell, which the floorplan stage swaps for the ``SDFH`` cell of the same
 drive with SE on ``scan_en``.
@@ -280,6 +281,18 @@ and each strip is ordered by nearest neighbour from its ``scan_in`` pin. Each SI
 it, so a chain inverts its data once for every flop. ``scan_in`` and ``scan_out`` each pass through a port buffer,
 which replaces the tie cell that drives ``scan_out`` in the RTL. A synchronizer's first stage that would end a
 chain changes places with the flop before it.
+
+After the clock tree is built, the chains are stitched again (``scan_order::by_leaf`` in ``flow/scan_order.tcl``).
+Each clock's flops are cut west to east into strips by the centroid of their clock leaf, so that a strip takes
+whole leaves except at its edges, and each chain runs leaf by leaf from its scan input, by nearest neighbour
+inside a leaf. Neighbouring flops on one leaf share their clock arrival, so the shift paths need few hold buffers:
+between runs scan-1a and scan-1b tree-stage hold buffers fell from 6,462 to 2,649, for about three times the chain
+wire (runs/scan_order_1.rst). The chain lengths of the final database are in the tree stage's report
+``4_2_scan_chains.txt``, which the scan shift test reads.
+
+The ``scan_en`` distribution is a designed tree built by the scan stage: SE pins are grouped by region into leaves
+of at most 24 loads, then regions, trunks, spine and root, each buffer at the load nearest the centroid of its
+loads. After the tree, each clock gate's SE pin is moved to its nearest leaf (``scan_order::gate_enables``).
 
 6 Unit interfaces
 -----------------
