@@ -83,6 +83,10 @@ proc open_stage {file {corners {}}} {
     set_wire_rc_kit
 }
 
+# Uncertainty set on a pin replaces the clock's for both checks, and a check
+# that the pin's setting leaves out then reads zero: a guard of one check
+# therefore restates the SDC's value of the other on the same pins.
+
 # Extra hold uncertainty, for the flow's repair only, at the clock pins that a
 # guard file lists (pin and guard in ps), and its removal
 proc hold_guard {file apply} {
@@ -91,6 +95,7 @@ proc hold_guard {file apply} {
         lassign $line pin guard
         set value [expr {$apply ? $::hold_uncertainty + $guard : $::hold_uncertainty}]
         set_clock_uncertainty -hold $value [get_pins $pin]
+        set_clock_uncertainty -setup $::setup_uncertainty [get_pins $pin]
     }
     close $guards
 }
@@ -113,6 +118,7 @@ proc stage_guard {apply} {
     if {![dict size $clock_pins]} { error "stage guard: no clock pin found" }
     set value [expr {$apply ? $::setup_uncertainty + $::stage_guard : $::setup_uncertainty}]
     set_clock_uncertainty -setup $value [dict values $clock_pins]
+    set_clock_uncertainty -hold $::hold_uncertainty [dict values $clock_pins]
     return [dict size $clock_pins]
 }
 

@@ -69,6 +69,5 @@ set macro_clock_tolerance 8
 # clock pins and the port registers get a guard on top (runs/hold_gap_1.rst).
 set setup_margin     0
 set hold_margin      10
-set hold_uncertainty 8
 set macro_hold_guard 20
 set port_hold_guard  10

@@ -30,11 +30,13 @@ set stage_endpoints {
 # run signoff-2 ended with the range compare at 103.9 ps and the 64-bit add
 # at 64.9 ps (the add read 151.3 ps after the tree and 39.3 ps at global
 # route). Their registers and macros repair with the guard added to their
-# setup uncertainty (the SDC's 35 ps), so that they keep the plan's 118 ps at
-# the slow corner.
-set guarded_stages    {"t+4 R5 range compare" "t+6 R7 64-bit add" "t+6 count loop"}
-set stage_guard       120
+# setup uncertainty, so that they keep the plan's 118 ps at the slow corner.
+set guarded_stages {"t+4 R5 range compare" "t+6 R7 64-bit add" "t+6 count loop"}
+set stage_guard    120
+
+# The SDC's clock uncertainty, which the stage and hold guards restore
 set setup_uncertainty 35
+set hold_uncertainty  8
 
 set tie_low_pin  TIELOx1_ASAP7_75t_L/L
 set tie_high_pin TIEHIx1_ASAP7_75t_L/H
