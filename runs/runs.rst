@@ -163,6 +163,16 @@ are standard cells without taps.
      - 0
      - 29,809
      - signoff_2.rst
+   * - signoff-3
+     - clean clone of a748abb, ``make signoff``
+     - GDS and full sign-off run
+     - +57.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 29,821
+     - signoff_3.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -181,6 +191,7 @@ mutants_1.rst          Mutant rounds and the bench traffic that raised them
 own_checks_1.rst       The project's own checks, each seen to fail on a bad input
 signoff_1.rst          First full sign-off run on the routed block
 signoff_2.rst          Closure run of the frozen block
+signoff_3.rst          Stage guard and the signoff-1 grid; the guards' uncertainty fault
 route_4.rst            Detailed route trial on a sparser supply grid
 hold_gap_1.rst         Hold slack on estimated against extracted wires, by endpoint
 kit_update_1.rst       Kit update views and their check
