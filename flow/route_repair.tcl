@@ -37,6 +37,49 @@ foreach inst [$top getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Guarded stages by threshold voltage
+# ------------------------------------------------------------------------------
+
+# The guarded stages can lose part of their margin from global route to the
+# extracted wires (the 64-bit add went from 124.9 to 106.1 ps in run
+# signoff-4). Every LVT cell on a path below the stage guard is swapped to its
+# SLVT twin, which keeps footprint and pins, while its own hold slack stays
+# above the guard. The hold step below runs after it.
+proc faster_master {master} {
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} name]} { return NULL }
+    [ord::get_db] findMaster $name
+}
+set stage_vt_passes     4
+set stage_vt_hold_guard 15
+set stage_vt_swaps      0
+stage_guard 1
+for {set pass 1} {$pass <= $stage_vt_passes} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    # Paths are read whole before any other timing query, which would free them
+    set candidates {}
+    foreach path $paths {
+        lappend candidates [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+    }
+    set chosen {}
+    foreach pins $candidates {
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[faster_master [$inst getMaster]] eq "NULL" || [get_property $pin slack_min] < $stage_vt_hold_guard} continue
+            dict set chosen [$inst getName] $inst
+        }
+    }
+    dict for {name inst} $chosen { $inst swapMaster [faster_master [$inst getMaster]] }
+    incr stage_vt_swaps [dict size $chosen]
+    puts [format "guarded stages by Vt, pass %d: %d cells to SLVT, guarded setup %.1f ps, hold %.1f ps" $pass \
+        [dict size $chosen] [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {![dict size $chosen]} break
+}
+stage_guard 0
+
+# ------------------------------------------------------------------------------
 # Hold by threshold voltage
 # ------------------------------------------------------------------------------
 
@@ -96,6 +139,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses ==
     set report [open [report_file 5_3_repair.txt] w]
     puts $report [format "no routed repair: setup %.1f ps, hold %.1f ps, no slew or capacitance miss on extracted wires" \
         $setup_slack $hold_slack]
+    puts $report "cells swapped to SLVT $stage_vt_swaps"
     puts $report "cells swapped to RVT $vt_swaps"
     close $report
     puts [exec cat [report_file 5_3_repair.txt]]
