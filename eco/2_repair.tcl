@@ -48,9 +48,12 @@ puts [exec cat [report_file 2_repair_before_corners.txt]]
 # ------------------------------------------------------------------------------
 
 # Without a slew margin the repair misses the scan_en tree's SE pins, whose
-# slew grows along the extracted wires past the Liberty limit of 320 ps. The
-# hold margin covers the changed nets' move from estimate to extraction.
-set eco_slew_margin 10
+# slew grows along the extracted wires past the Liberty limit of 320 ps. Every
+# net is routed again in stage 3, so slew takes the frozen flow's global route
+# margin: at 10%, four inputs of the landing select read 324 to 356 ps on the
+# extracted wires of trial eco-2. The hold margin covers the changed nets'
+# move from estimate to extraction.
+set eco_slew_margin 20
 set eco_cap_margin  10
 set eco_hold_margin 10
 set placement [snapshot]
