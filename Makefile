@@ -224,9 +224,11 @@ own-checks:
 
 # The whole flow from a clean checkout to GDS, the own checks, then the
 # sign-off command in both modes, recorded in runs/signoff.csv
+# (Make runs a recipe line that calls make even under -n, so the sign-off
+# command has a line of its own and the own checks' status goes by a file.)
 signoff-frozen: $(BUILD)/6_final.gds
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p $(BUILD); if $(MAKE) --no-print-directory own-checks; then s=0; else s=1; fi; echo $$s > $(BUILD)/own_checks.status
+	@status=$$(cat $(BUILD)/own_checks.status); \
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 

@@ -113,7 +113,7 @@ eco-own-checks: $(ECO_BUILD)/6_final.odb
 # The ECO from the frozen final database to GDS, its own checks, then the
 # sign-off command on the ECO configuration, recorded in runs/signoff.csv
 signoff-eco: eco
-	@status=0; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	@mkdir -p $(ECO_BUILD); if $(MAKE) --no-print-directory eco-own-checks; then s=0; else s=1; fi; echo $$s > $(ECO_BUILD)/own_checks.status
+	@status=$$(cat $(ECO_BUILD)/own_checks.status); \
 	$(SIGNOFF) run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
