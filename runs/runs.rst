@@ -173,6 +173,26 @@ are standard cells without taps.
      - 0
      - 29,821
      - signoff_3.rst
+   * - eco-2
+     - kit update ECO on signoff-2's database, 08bf06e, full route; slack and hold extracted
+     - GDS and sign-off on a copy of the ECO configuration
+     - +18.2
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 32,098
+     - eco_2.rst
+   * - signoff-4
+     - clean clone of 7e2038b, ``make signoff-frozen``
+     - GDS and full sign-off run
+     - +56.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 29,894
+     - signoff_4.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -192,6 +212,9 @@ own_checks_1.rst       The project's own checks, each seen to fail on a bad inpu
 signoff_1.rst          First full sign-off run on the routed block
 signoff_2.rst          Closure run of the frozen block
 signoff_3.rst          Stage guard and the signoff-1 grid; the guards' uncertainty fault
+signoff_4.rst          Both guards fixed; port skew miss at one register
+eco_1.rst              Kit update ECO, changed nets routed among held wires
+eco_2.rst              Kit update ECO with a full route, signed off on a trial configuration
 route_4.rst            Detailed route trial on a sparser supply grid
 hold_gap_1.rst         Hold slack on estimated against extracted wires, by endpoint
 kit_update_1.rst       Kit update views and their check
