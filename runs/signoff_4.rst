@@ -65,4 +65,15 @@ coverage and the rest passed. One of the 643 port registers has its clock 72 ps 
 a window of 58.8 ps; in run signoff-3 the widest was 56.7 ps. Its cause has not been analysed; the register's D
 comes from a range bank's read data. The item stands in ``signoff/pending``.
 
-SIGNOFF_TAIL
+The run ended ``SIGNOFF FAIL orc_cache (not signed off): 27 passed; failed: clocks``, before the row was added.
+Sign-off's own figures: setup +28.0 ps at SS (an input port path, ``ctx_in_data[24]``), hold +5.1 ps at FF,
+clock slew 48.9 ps, static IR 1.39% on VDD and 1.25% on VSS, DRC 0 violations (67,000 markers of rules that
+stock blocks break too), power 144.2 mW at TT on the workload, 418,526 um of signal wire. ``runs/signoff.csv``
+was written by this run's ``--record``.
+
+While the sign-off ran, ``make views-frozen THREADS=2`` in the same clone remade the flow's stages from the
+floorplan at 2 threads, since the stage stamps hold the thread count, and was stopped in detailed routing. It
+did not reach the route repair, so the final database, DEF, netlist, SPEF and GDS that sign-off read were not
+touched; the synthesis netlist that it wrote again is byte-equal to run signoff-3's, and the scan chain report
+that the scan shift read is equal to it as well. The flow reports of the tree and global route stages in that
+clone are therefore those of the stopped remake; the figures above were read before it.
