@@ -233,11 +233,17 @@ signoff-frozen: $(BUILD)/6_final.gds
 	exit $$status
 
 # The frozen block, then the kit update's ECO on its final database (eco/eco.mk),
-# each signed off against its own configuration. The ECO runs even when the
-# frozen block's sign-off fails, and the target fails if either does.
+# each signed off against its own configuration. Once the frozen GDS is
+# written, its own checks and sign-off run beside the ECO's stages, which
+# start from the same final database; the ECO's sign-off follows. The ECO
+# runs even when the frozen block's sign-off fails, and the target fails if
+# either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
 signoff:
+	@$(MAKE) --no-print-directory $(BUILD)/6_final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	wait $$frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 

@@ -328,6 +328,201 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of the
+# mean arrival of those registers at every corner, and the port budgets count
+# from that mean. The balance above aims at the upper quartile of all
+# registers, so a port register behind a delayed leaf, or behind a gate clone
+# whose clock comes through a leaf split, can end far from the port mean: in
+# run signoff-4 u_lookup.match_mtu[2] was 72 ps late at SS against 58.8
+# (runs/port_skew_1.rst). A port register off the mean by more than a target,
+# or the clock gate above it, moves to the ungated tree's buffer whose arrival
+# brings it nearest the mean.
+
+# Clock pins of the registers on a path from an input port or to an output
+# port; clock and scan ports are left out
+proc port_register_pins {} {
+    set found {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getSigType] ne "SIGNAL" || [regexp {^(clk|apb_clk|scan_.*)$} [$port getName]]} continue
+        foreach pin [register_cone [list [$port getNet]] [expr {[$port getIoType] eq "INPUT"}]] { dict set found $pin 1 }
+    }
+    dict keys $found
+}
+
+# The clock gate above a register, or the register itself where none is
+proc clock_unit {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [[driver_of $net] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+        set net [[clock_input $driver] getNet]
+    }
+    return $inst
+}
+
+# A tree buffer left without loads goes, and so on up the tree
+proc drop_idle_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        if {[llength [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]]} return
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        dict set ::port_removed $inst 1
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ::port_buffers_removed
+        set net $above
+    }
+}
+
+# Nets below a clock gate, through buffers, with the gate's own output first
+proc gated_nets {gate} {
+    set nets {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+                lappend pending [[[$pin getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# Driver output pins of some nets, with their places, as taps
+proc net_taps {nets} {
+    set found {}
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $::port_removed [$driver getInst]]} continue
+        lappend found [list $driver [$driver getInst] {*}[center [$driver getInst]]]
+    }
+    return $found
+}
+
+# Moves the clock input of a unit to the tap whose arrival keeps the shift in
+# [low, high] and comes nearest to the goal; false where none is within reach
+proc move_clock_input {unit taps low high goal reach} {
+    set input [$unit findITerm CLK]
+    set now [corner_arrival "[$unit getName]/CLK" slow]
+    lassign [center $unit] x y
+    set best ""
+    foreach tap $taps {
+        lassign $tap pin inst tap_x tap_y
+        if {[dict exists $::port_removed $inst]} continue
+        if {[um [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] > $reach} continue
+        if {[$pin getNet] eq [$input getNet]} continue
+        set shift [expr {[corner_arrival "[$inst getName]/[[$pin getMTerm] getName]" slow] - $now}]
+        if {$shift < $low || $shift > $high} continue
+        if {$best eq "" || abs($shift - $goal) < abs([lindex $best 1] - $goal)} { set best [list $pin $shift] }
+    }
+    if {$best eq ""} { return 0 }
+    set old [$input getNet]
+    $input disconnect
+    $input connect [[lindex $best 0] getNet]
+    drop_idle_buffers $old
+    puts [format "  %s: %.1f ps at its clock pin, moved to %s, %+.1f ps" [$unit getName] $now \
+        [[[lindex $best 0] getInst] getName] [lindex $best 1]]
+    return 1
+}
+
+set port_pins {}
+foreach pin [port_register_pins] {
+    set inst [$top findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "port register [file dirname $pin] not found" }
+    if {[clock_port [[$inst findITerm CLK] getNet]] eq "clk"} { lappend port_pins [list $pin $inst] }
+}
+set port_moves 0
+set port_buffers_removed 0
+set port_removed {}
+set moves_of {}
+set T $port_skew_target
+proc moves {inst} { expr {[dict exists $::moves_of $inst] ? [dict get $::moves_of $inst] : 0} }
+for {set pass 1} {$pass <= $port_passes} {incr pass} {
+    set ungated_taps [net_taps [tree_nets clk 0]]
+    set times [lmap entry $port_pins { corner_arrival [lindex $entry 0] slow }]
+    set port_mean [mean $times]
+    set units {}
+    foreach entry $port_pins time $times {
+        dict lappend units [clock_unit [lindex $entry 1]] [list [lindex $entry 1] [expr {$time - $port_mean}]]
+    }
+    set off 0
+    set moved 0
+    set early {}
+    dict for {unit members} $units {
+        set offsets [lmap member $members { lindex $member 1 }]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        set earliest [tcl::mathfunc::min {*}$offsets]
+        if {$latest <= $T && $earliest >= -$T} continue
+        incr off
+        set gate [string match ICG* [[$unit getMaster] getName]]
+        # A gate, or an ungated register, moves as a whole where its port
+        # registers' spread allows and it has not moved twice
+        if {$latest - $earliest <= 2 * $T && [moves $unit] < 2} {
+            if {[move_clock_input $unit $ungated_taps [expr {-$T - $earliest}] [expr {$T - $latest}] \
+                    [expr {-($latest + $earliest) / 2}] [expr {$gate ? $port_gate_reach : $leaf_reach}]]} {
+                dict incr moves_of $unit
+                incr moved
+                continue
+            }
+        }
+        if {!$gate} {
+            puts [format "  %s: %.1f ps off, no tap" [$unit getName] [expr {$latest > $T ? $latest : $earliest}]]
+            continue
+        }
+        # Otherwise each register off the window moves within the gate's tree;
+        # an early one without a tap there waits for delay buffers
+        set taps [net_taps [gated_nets $unit]]
+        lappend taps [list [$unit findITerm GCLK] $unit {*}[center $unit]]
+        foreach member $members {
+            lassign $member register offset
+            if {abs($offset) <= $T || [moves $register] >= 2} continue
+            if {[move_clock_input $register $taps [expr {-$T - $offset}] [expr {$T - $offset}] [expr {-$offset}] $leaf_reach]} {
+                dict incr moves_of $register
+                incr moved
+            } elseif {$offset < 0} {
+                dict lappend early [[$register findITerm CLK] getNet] [list $register $offset]
+            } else {
+                puts [format "  %s: %.1f ps off, no tap below %s" [$register getName] $offset [$unit getName]]
+            }
+        }
+    }
+    # Early registers of one leaf net share a chain of delay buffers ahead of
+    # their clock pins, of the balance step each
+    if {[dict size $early]} { estimate_parasitics -placement }
+    dict for {net members} $early {
+        set offset [mean [lmap member $members { lindex $member 1 }]]
+        set count [expr {max(1, round(-$offset / $step))}]
+        set pins [lmap member $members { format %s/CLK [[lindex $member 0] getName] }]
+        set x [mean [lmap member $members { um [lindex [center [lindex $member 0]] 0] }]]
+        set y [mean [lmap member $members { um [lindex [center [lindex $member 0]] 1] }]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_balance
+            set buffer [[driver_of [[[lindex $members 0 0] findITerm CLK] getNet]] getInst]
+            set pins [list "[$buffer getName]/A"]
+            incr balance_count
+        }
+        foreach member $members { dict incr moves_of [lindex $member 0] }
+        puts [format "  %d registers of %s: %.1f ps early, %d delay buffers" [llength $members] [$net getName] $offset $count]
+        incr moved
+    }
+    puts [format "port register pass %d: mean %.1f ps at the slow corner, %d clock units off, %d moves" $pass $port_mean $off $moved]
+    incr port_moves $moved
+    if {!$moved} break
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack -max
+}
+puts "port registers: $port_moves clock pins moved, $port_buffers_removed idle buffers removed"
+
+# ------------------------------------------------------------------------------
 # Macro clock taps
 # ------------------------------------------------------------------------------
 
@@ -522,21 +717,20 @@ foreach {group pattern offset corner reference} $macro_clock_groups {
 # Registers with a path from an input port or to an output port; clock and
 # scan ports are left out
 set port_registers {}
-foreach port [$top getBTerms] {
-    if {[$port getSigType] ne "SIGNAL" || [regexp {^(clk|apb_clk|scan_.*)$} [$port getName]]} continue
-    foreach pin [register_cone [list [$port getNet]] [expr {[$port getIoType] eq "INPUT"}]] { dict set port_registers $pin 1 }
-}
-puts $clock_report "\nport registers against their clock's register mean, ps"
+foreach pin [port_register_pins] { dict set port_registers $pin 1 }
+puts $clock_report "\nport registers against their own mean, as sign-off measures port skew, ps"
 dict for {clock entries} $registers {
     set pins [lmap entry $entries { if {![dict exists $port_registers [lindex $entry 0]]} continue; lindex $entry 0 }]
     if {![llength $pins]} continue
     foreach corner {slow fast} {
-        set offsets [lmap pin $pins { expr {[corner_arrival $pin $corner] - [dict get $corner_means $clock $corner]} }]
-        puts $clock_report [format "  %-8s %-5s %5d registers, from %6.1f to %6.1f" $clock $corner [llength $pins] \
-            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        set times [lmap pin $pins { corner_arrival $pin $corner }]
+        set offsets [lmap time $times { expr {$time - [mean $times]} }]
+        puts $clock_report [format "  %-8s %-5s %5d registers, mean %6.1f, from %6.1f to %6.1f" $clock $corner [llength $pins] \
+            [mean $times] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     }
 }
 puts $clock_report "\nclock gate clones $clones, leaf splits $leaf_splits, balance buffers $balance_count, macro clock buffers [llength $macro_buffers], trunk nets $trunks"
+puts $clock_report "port registers: $port_moves clock pins moved, $port_buffers_removed idle buffers removed"
 close $clock_report
 report_clock_skew -scenes slow > [report_file 4_2_cts_skew.txt]
 report_clock_skew -scenes fast >> [report_file 4_2_cts_skew.txt]

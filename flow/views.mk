@@ -15,7 +15,10 @@ ifdef KIT_DIR
 $(KIT_DIR)/rcx_patterns.rules: $(KIT_DIR)/libs.txt
 endif
 
-# Views of one database, which views-frozen and views-eco choose
+# Views of one database, which views-frozen and views-eco choose. The views
+# follow the database's content by a stamp and never build it: a database is
+# made by the flow or the ECO with the thread count of its own run, and a
+# rule on it here would run the flow again at another count.
 VIEW_DB    ?= $(BUILD)/6_final.odb
 VIEW_DIR   ?= $(dir $(VIEW_DB))views
 VIEW_RULES ?= $(KIT_RULES)
@@ -47,6 +50,10 @@ views-eco:
 
 view-files: $(VIEW_FILES)
 
+$(VIEW_DIR)/stamps/database: FORCE
+	@test -f $(VIEW_DB) || { echo "views: no $(VIEW_DB); build it first (make signoff)"; exit 1; }
+	@flow/stamp.sh $@ "" $(VIEW_DB) $(VIEW_GDS)
+
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
@@ -61,16 +68,16 @@ define run_view
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(VIEW_DIR)/logs/runtime_$(1).txt
 endef
 
-$(VIEW_DIR)/$(BLOCK).gds: $(VIEW_GDS)
-	$(call run_view,gds,{ cp $< $@.tmp && mv $@.tmp $@; })
+$(VIEW_DIR)/$(BLOCK).gds: $(VIEW_DIR)/stamps/database
+	$(call run_view,gds,{ cp $(VIEW_GDS) $@.tmp && mv $@.tmp $@; })
 
-$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DB) $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DIR)/stamps/database $(VIEW_SCRIPTS)
 	$(call run_view,lef,VIEW_STEP=lef $(VIEW_RUN))
 
-$(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DB) $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DIR)/stamps/database $(VIEW_SCRIPTS)
 	$(call run_view,netlist,VIEW_STEP=netlist $(VIEW_RUN))
 
-$(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DB) $(VIEW_RULES) $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DIR)/stamps/database $(VIEW_RULES) $(VIEW_SCRIPTS)
 	$(call run_view,spef_$*,VIEW_STEP=spef VIEW_CORNER=$* $(VIEW_RUN))
 
 $(VIEW_DIR)/$(BLOCK)_%.lib: $(VIEW_DIR)/$(BLOCK)_%.spef constraints/func.sdc

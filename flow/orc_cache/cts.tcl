@@ -29,6 +29,14 @@ set balance_percentile 0.75
 set balance_tolerance  12
 set balance_passes     4
 
+# Port registers: sign-off's window is 5% of the period (58.8 ps) about their
+# mean at every corner. The tree keeps them within about half of it at the
+# slow corner, which leaves the rest for routing and extraction; a clock gate
+# above them may take a tap this far away.
+set port_skew_target 30.0
+set port_gate_reach  60.0
+set port_passes      4
+
 # ------------------------------------------------------------------------------
 # Macro clocks
 # ------------------------------------------------------------------------------
