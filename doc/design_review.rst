@@ -92,23 +92,23 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - passes at sign-off: 145.6 ps on extracted wires (final stage report, run signoff-4). Kit update: 18.2
-       ps, positive, in trial eco-2 on run signoff-2's database (103.9 ps before the update); not yet run on a
-       signed-off database
+     - passes at sign-off: 135.3 ps on extracted wires (final stage report, run signoff-5). Kit update: 18.2
+       ps, positive, in trial eco-2 on run signoff-2's database (103.9 ps before the update); ECO of run
+       signoff-5: KITFIGURE
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
      - M7 straps at most about 25 um apart over the count strip, with multi-cut V5 and V6 arrays.
      - Sign-off IR check with the specified macro powers, worst drop per rail in the run record.
-     - passes: 1.39% on VDD and 1.25% on VSS at TT with the specified macro powers (runs signoff-1 and
-       signoff-3); the IR check passes in run signoff-4
+     - passes: 1.39% on VDD and 1.25% on VSS at TT with the specified macro powers (runs signoff-1, signoff-3
+       and signoff-5); the IR check passes in runs signoff-4 and signoff-5
    * - DR-11
      - The plan listed an own script for skew at port registers, which the sign-off command checks.
      - medium
      - The script is dropped.
      - Sign-off clocks check, port skew items.
-     - passes for port skew in runs signoff-1 to signoff-3 (56.7 ps in signoff-3); fails in run signoff-4 at one
-       register (72.0 ps, CL-8)
+     - passes for port skew in runs signoff-1 to signoff-3 (56.7 ps in signoff-3) and signoff-5 (54.7 ps at
+       SS); failed in run signoff-4 at one register (72.0 ps, CL-8)
 
 3 Later findings
 ----------------
@@ -223,7 +223,7 @@ The notes taken into the plan are listed in the table below.
 
 The misses of the full runs (runs signoff-1 to signoff-4) led to the flow changes listed in the table below.
 Each changes the layout but not the RTL, which stays frozen at commit ``9f13f45``. The covering run of each is
-run signoff-4, a clean clone of commit ``7e2038b`` taken through ``make signoff-frozen``, unless the row names
+run signoff-5, a clean clone of commit ``dc8908a`` taken through ``make signoff``, unless the row names
 another.
 
 .. list-table::
@@ -241,7 +241,7 @@ another.
      - Extra hold uncertainty for the flow's repairs at the macro clock pins (20 ps) and the registers behind
        input ports (10 ps). The route repair stage locks unchanged cells and reroutes only the nets it changed.
      - ``hold_gap_1.rst``
-     - passes: hold +5.1 ps at FF extracted, after 13 Vt swaps in the route repair; the sign-off slack check
+     - passes: hold +5.3 ps at FF at sign-off, after 17 Vt swaps in the route repair; the sign-off slack check
        passes
    * - CL-2
      - Slew on the ``scan_en`` tree up to 0.377 ns against 0.32 ns.
@@ -252,19 +252,20 @@ another.
      - Clock slew up to 102 ps at TT against 60 ps, on registers hung 45 to 75 um from a branch buffer.
      - Sinks beyond 35 um of their tree driver get a buffer for each 30 um cluster ahead of balancing.
      - ``signoff_2.rst``
-     - passes: at most 47.1 ps at TT (run signoff-3); the clock slew items pass in run signoff-4
+     - passes: at most 49.5 ps at TT; the clock slew items pass
    * - CL-4
      - 6,559 hold buffers after the tree, about 3,000 of them on SI pins.
      - Chains restitched leaf by leaf after the tree.
      - ``scan_order_1.rst``
-     - done: 3,868 hold buffers after the tree and 877 cells added at global route, against 6,559 and 1,628
+     - done: 3,652 hold buffers after the tree and 1,206 cells added at global route, against 6,559 and 1,628
    * - CL-5
      - Detailed routing took about 100 minutes.
      - M5 over the standard cells at 10.8 um, half the macro pitch (run signoff-2), taken back in run signoff-3.
      - ``route_4.rst``, ``signoff_3.rst``
      - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103
        minutes and its VSS drop rose to 2.14% against 2%. With the grid of run signoff-1 again (1.25% on VSS),
-       runs signoff-3 and signoff-4 routed in 84 and 99 minutes at 10 threads. The cause is not found
+       runs signoff-3 to signoff-5 routed in 84 to 99 minutes at 10 threads. The router's reports point to
+       local crowding on M2 and M3 with 16% global usage (``route_time_1.rst``); the cause is not found
    * - CL-6
      - Range compare 103.9 ps and 64-bit add 64.9 ps at SS extracted, against the plan's 118 ps (run
        signoff-2).
@@ -272,20 +273,22 @@ another.
        and route repair stages repair. Since commit ``9a19668`` the route repair also swaps the LVT cells of
        guarded paths below the guard to SLVT.
      - ``signoff_3.rst``, ``signoff_4.rst``
-     - open: range compare 145.6, 64-bit add 106.1 and count loop 164.0 ps (run signoff-4). The SLVT step took
-       the add to 227.6 ps on that run's routed database, which was not signed off
+     - passes: range compare 135.3, 64-bit add 129.1 and count loop 196.8 ps on extracted wires; the SLVT step
+       found nothing below the guard
    * - CL-7
      - Hold -2.9 ps at FF at a guarded register (run signoff-3).
      - Each guard restates the other check's uncertainty on its pins, since uncertainty set on a pin replaces
        the clock's for both checks.
      - ``signoff_3.rst``
-     - passes: hold +5.1 ps at FF; the sign-off slack check passes
+     - passes: hold +5.3 ps at FF; the sign-off slack check passes
    * - CL-8
      - Port skew 72.0 ps at ``u_lookup.match_mtu[2]`` against 58.8 ps, one of 643 port registers (run
        signoff-4; 56.7 ps at most in run signoff-3).
-     - None yet.
-     - ``signoff_4.rst``
-     - open, in ``signoff/pending``
+     - The tree stage moves clock gates and registers of port paths to taps that centre them on their own
+       mean, within 30 ps at the slow corner (commit ``dc8908a``).
+     - ``port_skew_1.rst``, ``signoff_5.rst``
+     - passes: 54.7 ps at SS. The widest register is the same one, the last flop of scan chain 6 on
+       ``scan_out[6]``, which the pass leaves out with the scan ports; 4.1 ps of margin
 
 7 Not adopted
 -------------

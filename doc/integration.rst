@@ -8,9 +8,12 @@ orc_cache integration
 flat on ASAP7 as one block with 24 SRAM macros and runs its core at 850 MHz. Its ports, data formats, registers
 and resets are specified in the orc_cache interface document, and its internal organization in the orc_cache plan.
 
-Every figure below names the run it comes from. Run signoff-1 is the first full run on the routed block, recorded
-in "Sign-off run 1: first full run on the routed block". Pin and supply geometry are read from its database, and
-the Liberty models were built from that database by the view targets of section 11.
+Every figure below names the run it comes from. Run signoff-5 is the release run of the frozen block and the
+kit update, recorded in "Sign-off run 5: the release run of the frozen block and the kit update". Its Liberty
+models were built from its frozen database by the view targets of section 11. Pin and supply geometry were read
+from the database of run signoff-1, the first full run on the routed block; the floorplan, pin and grid scripts
+that place them have changed only in comments since, and the ECO's sign-off holds ports, pins, outline and the
+M8 and M9 layers of the frozen database.
 
 2 Outline and pins
 ------------------
@@ -78,9 +81,9 @@ them on M9.
 ~~~~~~~~~~~~~~~~~~
 
 The specification allows a static drop of 2% per rail for the chip. The drops of the levels add, so the block's
-share and what is left for the top are given below. The block's figures are the sign-off IR check of run signoff-1
-at TT (0.70 V) with the workload's activity and the macro powers of section 3.2. They assume the supply ideal at
-every point of every M9 strap of section 2.3.
+share and what is left for the top are given below. The block's figures are the sign-off IR check of run signoff-5
+(frozen block) at TT (0.70 V) with the workload's activity and the macro powers of section 3.2, the same as run
+signoff-1's. They assume the supply ideal at every point of every M9 strap of section 2.3.
 
 =====  ====================  ==============  ======================================
 Rail   Block drop            Share of 2%     Left for the top, up to the M9 pins
@@ -90,7 +93,7 @@ VSS    8.8 mV (1.25%)        63%             5.2 mV (0.75%)
 =====  ====================  ==============  ======================================
 
 The top's drop must be measured at the block's M9 pins, at the same corner and with the same macro powers, and
-the top must connect every one of the 56 straps. The same sign-off run read 143.9 mW for the block at TT on the
+the top must connect every one of the 56 straps. The same sign-off run read 144.1 mW for the block at TT on the
 workload, 138.0 mW of it in the macros. Because it rests on the macros' typical-only views, that figure is an
 estimate.
 
@@ -126,19 +129,20 @@ Clock        Pin          Functional mode       Scan shift mode     Uncertainty
 ===========  ===========  ====================  ==================  ==================
 
 The block's own trees put its registers at the latencies in the table below. The mean arrival is the sign-off
-figure of run signoff-1, over the registers of each clock. The model range is the Liberty model's clock-tree path
-at its clock pin (rising edge, views of run signoff-1). The port budgets of section 6 count from the mean arrival,
-so the top's registers on port paths balance against it.
+figure of run signoff-5 (frozen block), over the port registers of each clock. The model range runs from the
+least minimum to the greatest maximum clock-tree path of the Liberty model at its clock pin, over the model's
+input slew table (views of run signoff-5). The port budgets of section 6 count from the mean arrival, so the
+top's registers on port paths balance against it.
 
 ===========  ======  =================  ==================  ==================
 Clock        Corner  Mean arrival       Model range         Pin capacitance
 ===========  ======  =================  ==================  ==================
-``clk``      SS      360.4 ps           246.8 to 399.8 ps   14.3 fF
-``clk``      TT      272.8 ps           191.6 to 307.1 ps   14.7 fF
-``clk``      FF      224.0 ps           160.7 to 255.2 ps   15.2 fF
-``apb_clk``  SS      123.8 ps           102.0 to 119.9 ps   5.6 fF
-``apb_clk``  TT      92.0 ps            77.7 to 86.8 ps     6.0 fF
-``apb_clk``  FF      74.1 ps            63.4 to 70.1 ps     6.6 fF
+``clk``      SS      374.2 ps           258.0 to 450.3 ps   14.9 fF
+``clk``      TT      284.4 ps           200.4 to 358.5 ps   15.3 fF
+``clk``      FF      234.3 ps           167.8 to 304.7 ps   15.8 fF
+``apb_clk``  SS      123.5 ps           101.8 to 125.5 ps   5.7 fF
+``apb_clk``  TT      91.6 ps            77.5 to 88.9 ps     6.0 fF
+``apb_clk``  FF      73.7 ps            63.5 to 70.8 ps     6.6 fF
 ===========  ======  =================  ==================  ==================
 
 5 Resets
@@ -179,17 +183,17 @@ Ports                                                     Clock        Input max
 ========================================================  ===========  ============  ============
 
 Every input is assumed driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. In scan shift mode
-every port has 2,000 ps, which is 20% of the 10 ns period. In run signoff-1 the registers on port paths lay within
-54.3 ps of the mean arrival at every corner, against a window of 58.8 ps (5% of the period). Against these budgets
-the outputs kept at least 166 ps of setup and 41 ps of hold, and the worst input setup path kept 27.6 ps at SS
-(``ctx_out_ready``). One input path missed hold by 9.8 ps at SS (``scan_in[1]`` to a scan flop), which is among
-the misses of section 10.
+every port has 2,000 ps, which is 20% of the 10 ns period. In run signoff-5 (frozen block) the registers on port
+paths lay within 54.7 ps of the mean arrival at SS, 43.4 ps at TT and 36.8 ps at FF, against a window of 58.8 ps
+(5% of the period); the widest is the last flop of scan chain 6, on ``scan_out[6]``. Against these budgets the
+outputs kept at least 203.9 ps of setup at SS and 43.3 ps of hold at FF, and the worst input setup path kept
+66.5 ps at SS (``post_valid``).
 
 7 Scan
 ------
 
 Scan is mux-D with nine chains. In scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional
-mode the top must hold ``scan_en`` at 0, and ``scan_out`` carries no meaning. The chains of run signoff-1 are
+mode the top must hold ``scan_en`` at 0, and ``scan_out`` carries no meaning. The chains of run signoff-5 are
 listed below.
 
 =======  ===========  ======  ==================================
@@ -231,10 +235,9 @@ the same limits. Until then the frozen database's views serve the top's early wo
 ================  ===================================  ======================================================
 Database          File                                 Status
 ================  ===================================  ======================================================
-Frozen block      ``build/orc_cache/6_final.odb``      Not signed off. Run signoff-1 missed hold by 11.8 ps
-                                                       at FF and slew on the ``scan_en`` tree and seven
-                                                       clock pins
-ECO block         ``build/orc_cache_eco/6_final.odb``  No sign-off run recorded yet
+Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in run signoff-5's release
+                                                       run (``signoff run --release``)
+ECO block         ``build/orc_cache_eco/6_final.odb``  ECODB
 ================  ===================================  ======================================================
 
 11 Views
@@ -253,7 +256,8 @@ Target                                              Builds
 ``make views``                                      Both sets below, the frozen block first
 ``make views-frozen``                               Views of ``build/orc_cache/6_final.odb`` in
                                                     ``build/orc_cache/views/``, extracted with the kit's rules.
-                                                    Remakes the database first if the flow is out of date
+                                                    Never builds the database: it stops if the database is
+                                                    missing, and follows its content by a stamp
 ``make views-eco``                                  Views of ``build/orc_cache_eco/6_final.odb`` in
                                                     ``build/orc_cache_eco/views/``, extracted with the kit
                                                     update's rules (``build/kit_update/rcx_patterns.rules``)
@@ -289,20 +293,21 @@ same parasitics. The mode SDCs take the port budgets' reference register with al
 name that register's clock pin, so they serve timing of the block alone or flat, never a top that reads the
 Liberty model.
 
-The run times of each step on a copy of the database of run signoff-1 are given below, from two runs with make at
-2 jobs and OpenROAD at one thread a session, on a machine shared with other jobs. The whole set took 196 s and
-218 s.
+The run times of each step for the frozen database of run signoff-5 are given below, from ``make views-frozen
+THREADS=1`` in that run's clone (one make job, OpenROAD at one thread a session) while the ECO's detailed route
+and the frozen block's sign-off held the other cores. The whole set took 520 s. It did not build the database
+again, although the flow had run at 6 threads. The ECO database's views are listed in section 10.
 
 =========================  =============
 Step                       Time
 =========================  =============
 GDS copy                   0 s
-Abstract LEF               6 to 8 s
-Netlists                   3 s
-SPEF, each corner          17 to 27 s
-Liberty, each corner       42 to 60 s
-SDC, functional mode       99 s
-SDC, scan shift mode       85 s
+Abstract LEF               10 s
+Netlists                   4 s
+SPEF, each corner          27 to 33 s
+Liberty, each corner       53 to 67 s
+SDC, functional mode       134 s
+SDC, scan shift mode       110 s
 =========================  =============
 
 11.2 Accuracy of the Liberty models

@@ -193,6 +193,36 @@ are standard cells without taps.
      - 0
      - 29,894
      - signoff_4.rst
+   * - port-skew-1
+     - tree stage alone on signoff-4's scan database, port-register pass (three attempts)
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port_skew_1.rst
+   * - eco-3
+     - kit update ECO on signoff-4's database, scripts of 9aaa027, 5 threads
+     - detailed route, stopped in its fourth iteration to free the cores for run signoff-5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,222
+     - none; its ECO repair stage placed 32,222 cells
+   * - signoff-5
+     - clean clone of dc8908a, ``make signoff``
+     - GDS, full sign-off and release run; ECO to GDS and sign-off
+     - +40.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 30,018
+     - signoff_5.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -213,6 +243,9 @@ signoff_1.rst          First full sign-off run on the routed block
 signoff_2.rst          Closure run of the frozen block
 signoff_3.rst          Stage guard and the signoff-1 grid; the guards' uncertainty fault
 signoff_4.rst          Both guards fixed; port skew miss at one register
+signoff_5.rst          Port-register pass; release run of the frozen block and the kit update ECO
+port_skew_1.rst        Cause of run signoff-4's port skew miss and the tree-stage trials
+route_time_1.rst       The global and detailed router's reports read for the route time
 eco_1.rst              Kit update ECO, changed nets routed among held wires
 eco_2.rst              Kit update ECO with a full route, signed off on a trial configuration
 route_4.rst            Detailed route trial on a sparser supply grid

@@ -4,16 +4,16 @@ orc_cache,bench_cycles_per_header,2
 orc_cache,bench_latency_cycles,9
 orc_cache,bench_sustained_end_ns,5508.4
 orc_cache,bench_sustained_start_ns,804.4
-orc_cache,cell_area_um2,4562.94
+orc_cache,cell_area_um2,4572.87
 orc_cache,core_area_um2,44425.8
 orc_cache,die_area_um2,46376.1
 orc_cache,excepted_endpoints,432
 orc_cache,exceptions,14
-orc_cache,hold_slack_ns,0.005065
+orc_cache,hold_slack_ns,0.005308
 orc_cache,max_delays_ns,1.176
 orc_cache,period_ns,1.176
-orc_cache,power_mw,144.152
-orc_cache,setup_slack_ns,0.028025
+orc_cache,power_mw,144.083
+orc_cache,setup_slack_ns,0.06646
 orc_cache,synth_cells,22634
 orc_cache,timed_endpoints,27636
-orc_cache,wire_length_um,418526
+orc_cache,wire_length_um,417079
