@@ -72,6 +72,54 @@ for {set pass 1} {$pass <= $vt_passes} {incr pass} {
         [sta::worst_slack -min] [sta::worst_slack -max]]
     if {![dict size $chosen]} break
 }
+
+# ------------------------------------------------------------------------------
+# Slew by threshold voltage
+# ------------------------------------------------------------------------------
+
+# The kit update's wire capacitance left three long single-load nets of the
+# landing select (an AO22 or AO32 driving an OR4 about 40 um away) at 323 to
+# 332 ps of slew at SS against 320 in run signoff-5's ECO sign-off, after the
+# repair's 20% margin on estimated wires. Each net whose load pin reads above
+# the limit less a margin on the extracted wires gets its driver in the next
+# faster flavor, which keeps footprint and pins, so that no wire changes.
+proc faster_master {master} {
+    set name [$master getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} name] && ![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} name]} { return NULL }
+    [ord::get_db] findMaster $name
+}
+set slew_limit       320.0
+set slew_margin_pct  8
+set slew_passes      3
+set slew_swaps       0
+set_max_transition [expr {$slew_limit * (100 - $slew_margin_pct) / 100.0}] [current_design]
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+    set listing [report_file 3_hold_slew_pass$pass.txt]
+    report_check_types -max_slew -violators > $listing
+    set chosen {}
+    set pins 0
+    set lines [open $listing]
+    while {[gets $lines line] >= 0} {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+        incr pins
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {[faster_master [$inst getMaster]] ne "NULL"} { dict set chosen [$inst getName] $inst }
+        }
+    }
+    close $lines
+    dict for {name inst} $chosen {
+        set master [faster_master [$inst getMaster]]
+        $inst swapMaster $master
+        dict set swaps $name [$master getName]
+        incr slew_swaps
+    }
+    puts [format "slew by Vt, pass %d: %d pins above %.0f ps, %d drivers to a faster flavor, hold %.1f ps, setup %.1f ps" \
+        $pass $pins [expr {$slew_limit * (100 - $slew_margin_pct) / 100.0}] [dict size $chosen] [sta::worst_slack -min] [sta::worst_slack -max]]
+    if {![dict size $chosen]} break
+}
 report_corners [report_file 3_hold_corners.txt]
 
 # ------------------------------------------------------------------------------
@@ -93,7 +141,7 @@ odb::write_db $routed $eco_dir/3_hold.odb.tmp
 file rename -force $eco_dir/3_hold.odb.tmp $eco_dir/3_hold.odb
 
 set report [open [report_file 3_hold.txt] w]
-puts $report "cells swapped to RVT [dict size $swaps]"
+puts $report "cells swapped [dict size $swaps], [expr {[dict size $swaps] - $slew_swaps}] of them to RVT for hold and $slew_swaps to a faster flavor for slew"
 dict for {name master_name} $swaps { puts $report "  $name $master_name" }
 close $report
 puts [exec cat [report_file 3_hold.txt] [report_file 3_hold_corners.txt]]
