@@ -94,7 +94,8 @@ The findings and their coverage are listed in the table below. Bench runs are na
        with the kit update applied.
      - passes at sign-off: 135.3 ps on extracted wires (final stage report, run signoff-5). Kit update: 18.2
        ps, positive, in trial eco-2 on run signoff-2's database (103.9 ps before the update); ECO of run
-       signoff-5: KITFIGURE
+       signoff-5: 57.0 ps, positive, on wires extracted with the updated rules (104.8 ps with the update's
+       capacitance before the replacement)
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
@@ -289,6 +290,13 @@ another.
      - ``port_skew_1.rst``, ``signoff_5.rst``
      - passes: 54.7 ps at SS. The widest register is the same one, the last flop of scan chain 6 on
        ``scan_out[6]``, which the pass leaves out with the scan ports; 4.1 ps of margin
+   * - CL-9
+     - Kit update ECO: slew 323 to 332 ps against 320 ps at SS on three long single-load nets of the landing
+       select, after the ECO repair's 20% margin on estimated wires (run signoff-5's ECO).
+     - The ECO's hold stage swaps the drivers of nets above 92% of the limit on extracted wires to the next
+       faster flavor, keeping footprint and wires (commit ``1466c27``).
+     - ``signoff_5.rst``
+     - passes: worst slew 294.6 ps at SS; the ECO's sign-off passes (run signoff-5, section 5)
 
 7 Not adopted
 -------------

@@ -229,15 +229,16 @@ Flat timing at the top reads the block's netlist for both instances and its SPEF
 
 The plan has two routed databases of the block, listed below. The ECO database is the frozen one with the late
 kit update taken by ECO. Outline, macros, pins and power grid are unchanged, so sections 2 and 3.2 hold for both,
-while the netlists, SPEF, Liberty and GDS differ. The chip integrates the ECO database once it signs off against
-the same limits. Until then the frozen database's views serve the top's early work.
+while the netlists, SPEF, Liberty and GDS differ. The chip integrates the ECO database, which signs off against
+the same limits; the frozen database's views served the top's early work.
 
 ================  ===================================  ======================================================
 Database          File                                 Status
 ================  ===================================  ======================================================
 Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in run signoff-5's release
                                                        run (``signoff run --release``)
-ECO block         ``build/orc_cache_eco/6_final.odb``  ECODB
+ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS of ``make signoff-eco`` at
+                                                       commit ``1466c27`` on run signoff-5's build
 ================  ===================================  ======================================================
 
 11 Views

@@ -223,6 +223,16 @@ are standard cells without taps.
      - 0
      - 30,018
      - signoff_5.rst
+   * - signoff-5 ECO
+     - ECO of signoff-5 again from its hold stage at 1466c27 (slew swaps); slack and hold extracted
+     - GDS and ECO sign-off: SIGNOFF PASS
+     - +30.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 32,356
+     - signoff_5.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that

@@ -17,3 +17,21 @@ orc_cache,setup_slack_ns,0.06646
 orc_cache,synth_cells,22634
 orc_cache,timed_endpoints,27636
 orc_cache,wire_length_um,417079
+orc_cache_eco,bench_cycles,5406
+orc_cache_eco,bench_cycles_per_header,2
+orc_cache_eco,bench_latency_cycles,9
+orc_cache_eco,bench_sustained_end_ns,5508.4
+orc_cache_eco,bench_sustained_start_ns,804.4
+orc_cache_eco,cell_area_um2,4745.15
+orc_cache_eco,core_area_um2,44425.8
+orc_cache_eco,die_area_um2,46376.1
+orc_cache_eco,excepted_endpoints,432
+orc_cache_eco,exceptions,14
+orc_cache_eco,hold_slack_ns,0.003383
+orc_cache_eco,max_delays_ns,1.176
+orc_cache_eco,period_ns,1.176
+orc_cache_eco,power_mw,144.352
+orc_cache_eco,setup_slack_ns,0.030065
+orc_cache_eco,synth_cells,22634
+orc_cache_eco,timed_endpoints,27636
+orc_cache_eco,wire_length_um,420807

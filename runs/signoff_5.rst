@@ -73,6 +73,78 @@ leaves scan ports out, and the chains are ordered after that pass. Its clock pat
 a leaf split, a clone of the R5 gate with its own tree, and a second leaf split of one load. The margin is 4.1
 ps.
 
+3 Kit update ECO
+----------------
+
+Once the frozen GDS was written, ``make signoff`` ran the kit update script, the replacement table's proof and
+the ECO's stages on the frozen final database, beside the frozen block's sign-off. Banned instances before and
+after, by cell:
+
+===================  ======  =====
+Banned cell          Before  After
+===================  ======  =====
+XOR2x2_ASAP7_75t_L   498     0
+XNOR2x2_ASAP7_75t_L  766     0
+XNOR2x1_ASAP7_75t_L  1       0
+MAJx2_ASAP7_75t_L    492     0
+Total                1,757   0
+===================  ======  =====
+
+The stages, their work and their run times at 6 threads (10 for the route), in the order run:
+
+==============  ==========  =====================================================================================
+Stage           Time        Work
+==============  ==========  =====================================================================================
+0_frozen        115 s       frozen block extracted with the updated rules and timed
+1_replace       20 s        1,757 banned cells removed, 4,006 cells added, 5,539 nets rewired; nothing resized
+                            or moved
+2_repair        165 s       slew, capacitance, setup and hold repair with the updated Liberty: 89 cells added,
+                            5 resized, 203 moved, 170 nets changed
+3_route         6,109 s     every signal wire (29,189) destroyed, global route (51 s), fill, detailed route
+                            (6,035 s), 0 violations, 0 antenna violations
+3_hold          126 s       hold on extracted wires: 1 cell to RVT
+6_final         243 s       checks, DEF, netlist, extraction, reports
+6_gds           12 s
+==============  ==========  =====================================================================================
+
+Worst setup of each pipeline stage at SS, in ps: the frozen final database, the same database extracted with
+the updated rules (stage 0), after the replacement and repair on estimated wires (stage 2), and after the route
+on extracted wires (final stage):
+
+=========================  ======  =========  ========  =====
+Pipeline stage             Frozen  Update     Repair    Final
+=========================  ======  =========  ========  =====
+t+4  R5 range compare      135.3   104.8      60.9      57.0
+t+5  R6 landing select     171.4   110.5      117.0     20.8
+t+6  R7 64-bit add         129.1   94.6       107.2     30.1
+t+6  count loop            196.8   185.3      120.3     110.8
+=========================  ======  =========  ========  =====
+
+Every stage stays positive. The range compare lost most of its slack to the replacement of its XNOR cells, as
+the plan expected; the landing select and the add lost 96 and 77 ps between the repair's estimate and the
+routed, extracted wires. The flow's worst at the end: setup +20.8 ps at SS (the landing select), hold +3.4 ps at
+FF and +16.5 ps at SS, TNS 0 at both corners.
+
+The ECO's own checks passed: the updated kit against the installed one, the replacement table's proof (39 of 39
+banned masters, and the faulty table fails), and the ECO database check (no banned instance, every macro in
+place and orientation, VDD and VSS special wires unchanged). ``signoff run --record`` on
+``signoff/orc_cache_eco.toml`` then failed one check:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 280 s
+          fail slew/func/SS: 3 pins over; worst _32711_/B 0.3319 ns (at most 0.32), _32643_/B 0.3262 ns (at most 0.32)
+
+Every other check passed (28 in all): equivalence with the frozen synthesized netlist, the frozen items (ports,
+pins, outline, M8 and M9), setup and hold at every corner in both modes (+20.8 ps at SS, +3.4 ps at FF), clock
+slew 46.5 ps, port skew 47.6 ps at SS, static IR 1.39% on VDD and 1.26% on VSS, routing, LVS, DRC (0
+violations), power 144.4 mW at TT, bench, coverage and mutants. The run ended ``SIGNOFF FAIL orc_cache_eco (not
+signed off): 28 passed; failed: electrical``, and ``make signoff`` exited with an error after 4 hours 39 minutes
+(03:23 to 08:02).
+
+The three pins are the single loads of long nets of the landing select: an AO32x1 or AO22x1 driving an OR4x1
+about 40 um away, with 22 to 24 fF of wire. The repair's 20% slew margin on estimated wires did not reach them.
+
 4 Release run of the frozen block
 ---------------------------------
 
@@ -92,3 +164,55 @@ so ``runs/signoff.csv`` holds section 2's figures.
 
 The same clone then built the frozen block's hand-off views with ``make views-frozen THREADS=1`` in 520 s,
 without running any stage of the flow again (section 11 of the integration notes).
+
+5 The ECO again from its hold stage
+-----------------------------------
+
+Commit ``1466c27`` adds a slew step to the ECO's hold stage: on the extracted wires with the updated rules, which
+read the same 331.9 ps at ``_32711_/B`` as sign-off, every net whose load pin tops 92% of the 320 ps limit gets
+its driver in the next faster flavor (LVT to SLVT, RVT to LVT), which keeps footprint and pins, so that no wire
+changes. A copy of this run's build (every stage file, the sign-off folders left out) in a clean clone of that
+commit went through ``make signoff-eco THREADS=6 ROUTE_THREADS=10 SIGNOFF_JOBS=6``. The content stamps held
+every frozen stage and the ECO's stages up to its route, so make ran the hold stage, the final stage, the GDS,
+the own checks and ``signoff run --record`` again.
+
+The hold stage listed 20 pins above 294 ps and swapped 6 drivers (three AO22x1/AO32x1 of the landing select, an
+OR4x1, a BUFx2 and a scan flop) to SLVT, beside the one hold swap to RVT; the worst of them then read 294.6 ps.
+The flow's figures after the final stage: setup +30.1 ps at SS, hold +3.4 ps at FF and +16.5 ps at SS, TNS 0;
+the landing select rose from 20.8 to 51.4 ps, the other stages were unchanged (range compare 57.0, 64-bit add
+30.1, count loop 110.8 ps). The hold stage took 120 s, the final stage 225 s.
+
+The own checks passed again, and ``signoff run --record`` on ``signoff/orc_cache_eco.toml`` passed every check:
+
+::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  SIGNOFF PASS orc_cache_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Before and after the kit update, sign-off's figures (the frozen block of section 2, and the ECO of this
+section):
+
+===============================  ==============================  ==============================
+Figure                           Frozen block                    Kit update ECO
+===============================  ==============================  ==============================
+Banned instances                 1,757                           0
+Cells (final netlist)            30,018                          32,356
+Setup WNS, SS / TT / FF          +66.5 / +174.7 / +234.0 ps      +30.1 ps at SS (64-bit add)
+Hold WNS, SS / FF                +20.9 / +5.3 ps                 +16.5 / +3.4 ps
+TNS                              0                               0
+Slew at SS, worst pin            passes                          294.6 ps (limit 320)
+Clock slew, TT                   49.5 ps                         46.5 ps
+Port skew, SS / TT / FF          54.7 / 43.4 / 36.8 ps           47.6 / 35.9 / 29.4 ps
+Static IR, VDD / VSS             1.39% / 1.25%                   1.39% / 1.26%
+DRC, LVS, routing                pass, 0 violations              pass, 0 violations
+Power at TT, workload            144.1 mW                        144.4 mW
+Frozen items                     n/a                             ports, pins, pin order, outline,
+                                                                 M8, M9: 0 changes
+Verdict                          SIGNOFF PASS (release run)      SIGNOFF PASS
+===============================  ==============================  ==============================
+
+The ECO's sign-off ran from 07:46 to 08:14. The same clone then built the ECO database's hand-off views with
+``make views-eco THREADS=1`` in 475 s. ``signoff run --release`` on the ECO configuration, which needs this
+run's record first, has not been run.
