@@ -59,13 +59,13 @@ failing test, written in its commit message. None has been made.
 | 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | final stage reports |
 | Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | final stage reports |
 | Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | final stage reports |
-| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, final netlist) | `flow/slvt_share.tcl` |
+| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
 | Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | `make check-floorplan`, `signoff run` |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | `make check-floorplan`, frozen check |
 | Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | `signoff run`, ir |
 | Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | `signoff run` |
 | Banned cells (kit update) | none | 1,757 (n/a) | 0 | `make check-eco` |
-| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 in the final netlist (119,394 with taps and fill) | run records |
+| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | run records |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | `make own-checks` |
 | Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | `signoff run`, power |
 | Bench | every run passes | 16 of 16 items | same RTL | `signoff run`, bench |
