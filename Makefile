@@ -21,7 +21,7 @@ SIGNOFF    ?= signoff
 VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff signoff-frozen \
+.PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff signoff-frozen release release-frozen release-eco \
         scan-shift own-checks routed-picture final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
 
@@ -246,6 +246,18 @@ signoff:
 	wait $$frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
+
+# The release bars of the sign-off command on both configurations, each into
+# a folder of its own. Each needs the record of its configuration's last
+# signoff run --record (make signoff), and reads the built databases as they
+# are: it builds nothing.
+release: release-frozen release-eco
+
+release-frozen:
+	$(SIGNOFF) run signoff/$(BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release
+
+release-eco:
+	$(SIGNOFF) run signoff/$(BLOCK)_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco
 
 # Bench, its design rules, coverage and the mutants, on the RTL alone
 ci-signoff:
