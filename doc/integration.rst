@@ -314,48 +314,94 @@ SDC, scan shift mode       110 s
 11.2 Accuracy of the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models built from the database of run signoff-1 were read back in OpenSTA, instantiated in a wrapper, and
-timed with the functional constraints, the budgets counted from the clock pin and no driving cell. The same
-constraints were timed on the block itself with its extracted SPEF, and each check was turned into a time at the
-pin. The setup and hold times of an input are the data's required margin before and after the clock edge at
-``clk``. Clock-to-output runs from that edge to the output at 10 fF, late and early. The table below gives four
-inputs and four outputs at SS, in ps.
+Each Liberty model is read back in OpenSTA, instantiated in a wrapper that has the netlist's ports, and timed
+with the functional constraints of its views, without ``set_driving_cell`` and with every budget counted from the
+clock pin. The block's netlist is timed with the same constraints and the SPEF of the same corner. Both keep the
+derates and the clock uncertainty, so the derates act on the model's delay arcs as they would on any cell at the
+top. Every corner is timed in a session of its own.
+
+Each check is then turned into a time at the pin. The setup and hold times of an input are the margins that the
+data needs before and after the clock edge at its clock pin. Clock-to-output runs from that edge to the output at
+10 fF, late and early. The bound of a reset is the latest arrival at its pin that still meets the 1,176 ps limit.
+
+``make model-accuracy`` compares the frozen database's views, and ``make model-accuracy-eco`` the ECO database's
+(``make model-accuracy-files VIEW_DB=...`` serves any other set). The targets read only the view files of
+section 11.1 and the kit's Liberty, and never build a view. They stop when a file is missing or when a port has
+no path of the kind measured, and otherwise write ``model_accuracy.txt`` beside the views with every port at
+every corner. The ports compared are listed below. Tied and unused ports (``desc_data[127:126]``,
+``hdr_data[95:77]``, ``ctx_in_data[127:126]`` and ``apb_pprot``) have no path and are left out.
+
+=========  ===========  ====================================================================
+Direction  Clock        Ports
+=========  ===========  ====================================================================
+Input      ``clk``      ``hdr_valid``, ``hdr_data[0]``, ``post_valid``, ``post_data[0]``,
+                        ``post_data[100]``, ``ctx_out_ready``, ``ctx_in_valid``,
+                        ``ctx_in_data[0]``
+Input      ``apb_clk``  ``apb_psel``, ``apb_pwdata[31]``
+Output     ``clk``      ``desc_valid``, ``desc_data[0]``, ``desc_data[125]``, ``post_ready``,
+                        ``ctx_out_valid``, ``ctx_out_data[5]``, ``ctx_in_ready``
+Output     ``apb_clk``  ``apb_prdata[0]``, ``apb_pready``
+Reset                   ``rst_n``, ``apb_rst_n``
+=========  ===========  ====================================================================
+
+The figures below come from ``make model-accuracy THREADS=1`` on the frozen block's views of run signoff-5
+(section 11.1), run in a separate clone whose build folder linked those view files. The comparison took about
+140 s at one thread, 33 to 34 s for each session on the block and 11 to 14 s for each on a model. The table
+below gives four inputs and four outputs at SS, in ps.
 
 =====================  ======================  ==========  ==========  ===============
 Port                   Time at the pin         Block       Model       Model - block
 =====================  ======================  ==========  ==========  ===============
-``hdr_valid``          Setup                   -2.8        -18.4       -15.6
-``hdr_valid``          Hold                    273.6       250.4       -23.2
-``post_data[100]``     Setup                   -156.6      -179.7      -23.1
-``post_data[100]``     Hold                    251.4       227.3       -24.1
-``ctx_out_ready``      Setup                   72.3        47.1        -25.2
-``ctx_out_ready``      Hold                    286.2       262.3       -23.9
-``apb_psel``           Setup                   324.4       300.2       -24.2
-``apb_psel``           Hold                    13.9        3.7         -10.2
-``desc_valid``         Clock-to-output, late   682.5       665.2       -17.3
-``desc_valid``         Clock-to-output, early  585.0       645.1       +60.1
-``post_ready``         Clock-to-output, late   657.9       637.5       -20.4
-``post_ready``         Clock-to-output, early  509.3       628.2       +118.9
-``ctx_out_data[5]``    Clock-to-output, late   556.8       545.5       -11.3
-``ctx_out_data[5]``    Clock-to-output, early  475.8       541.1       +65.3
-``apb_prdata[0]``      Clock-to-output, late   241.7       245.5       +3.8
-``apb_prdata[0]``      Clock-to-output, early  209.3       243.3       +34.0
+``hdr_valid``          Setup                   31.1        15.3        -15.8
+``hdr_valid``          Hold                    274.4       251.7       -22.7
+``post_data[100]``     Setup                   -50.7       -78.9       -28.2
+``post_data[100]``     Hold                    207.5       179.4       -28.1
+``ctx_out_ready``      Setup                   53.0        30.0        -23.0
+``ctx_out_ready``      Hold                    270.8       248.4       -22.4
+``apb_psel``           Setup                   359.4       335.2       -24.2
+``apb_psel``           Hold                    21.6        11.4        -10.2
+``desc_valid``         Clock-to-output, late   652.7       668.7       +16.0
+``desc_valid``         Clock-to-output, early  557.8       585.1       +27.3
+``post_ready``         Clock-to-output, late   628.5       640.1       +11.6
+``post_ready``         Clock-to-output, early  483.6       570.7       +87.1
+``ctx_out_data[5]``    Clock-to-output, late   552.9       568.9       +16.0
+``ctx_out_data[5]``    Clock-to-output, early  470.4       509.8       +39.4
+``apb_prdata[0]``      Clock-to-output, late   235.9       252.0       +16.1
+``apb_prdata[0]``      Clock-to-output, early  203.6       226.1       +22.5
 =====================  ======================  ==========  ==========  ===============
 
-Over ten inputs and nine outputs the differences (model minus block, in ps) fall in the ranges below.
+Over the ten inputs and nine outputs the differences (model minus block, in ps) of the frozen block fall in the
+ranges below.
 
 ======  ===============  ===============  =====================  =====================
 Corner  Input setup      Input hold       Late clock-to-output   Early clock-to-output
 ======  ===============  ===============  =====================  =====================
-SS      -25.2 to -9.2    -25.8 to -9.8    -20.4 to +3.8          +34.0 to +118.9
-TT      -20.8 to -6.7    -19.6 to -6.9    -15.8 to +1.8          +24.1 to +85.2
-FF      -18.4 to -5.0    -16.2 to -5.3    -13.2 to +0.6          +18.5 to +65.5
+SS      -28.2 to -10.6   -28.1 to -10.2   +11.6 to +16.8         +22.5 to +87.1
+TT      -20.3 to -7.4    -20.9 to -7.5    +8.1 to +10.9          +16.2 to +61.6
+FF      -16.3 to -5.6    -16.4 to -5.9    +6.2 to +8.0           +11.8 to +46.9
 ======  ===============  ===============  =====================  =====================
 
-The model is optimistic everywhere except the late clock-to-output of the APB outputs, which it gives up to 3.8 ps
-later than the block. Its input checks equal the block's timing without the 5% derates, within 0.1 ps on all ten
-inputs at SS, so ``write_timing_model`` leaves the derates out of them. Each output has one delay table for each
-transition, which serves early and late analysis alike, so the early clock-to-output is the late one. The bound
-on ``rst_n`` reads 105 ps more slack in the model than in the block at SS. The models therefore serve
-floorplanning and the top's early timing, with the ranges above as margins. Timing across the block's boundary
-is signed off flat, with the block's netlist and SPEF.
+The ECO block's views, from the database of section 10 that signed off on run signoff-5's build, were compared
+in the same way with ``make model-accuracy-eco THREADS=1``. Their differences fall in the ranges below.
+
+======  ===============  ===============  =====================  =====================
+Corner  Input setup      Input hold       Late clock-to-output   Early clock-to-output
+======  ===============  ===============  =====================  =====================
+SS      -28.3 to -10.7   -28.1 to -10.3   +11.1 to +16.9         +22.4 to +92.5
+TT      -20.2 to -7.4    -20.8 to -7.6    +7.9 to +10.9          +16.0 to +64.9
+FF      -17.1 to -5.6    -16.3 to -5.9    +5.9 to +8.0           +11.8 to +49.5
+======  ===============  ===============  =====================  =====================
+
+The model asks less setup and less hold than the block at every input, by 6 to 28 ps, so its input checks are
+optimistic. Its late clock-to-output is 6 to 17 ps later than the block's, which is pessimistic for setup at the
+top. Each output has one delay table for each transition and no early table, so the block's shortest paths are
+lost. The early clock-to-output is therefore up to 92 ps later than the block's (``post_ready`` at SS in the
+ECO block), which is optimistic for hold at the top. A top that does not derate the model sees its late
+clock-to-output without the 5%, and then earlier than the block's (636.9 against 652.7 ps on ``desc_valid`` at
+SS). The bounds of the resets are optimistic as well, since each model lets ``rst_n`` and ``apb_rst_n`` arrive
+104 to 105 ps later than the block at SS, 79 to 80 ps at TT and 65 to 66 ps at FF, in both databases.
+
+Only the ports listed above were compared, in functional mode, with no input slew and 10 fF on every output.
+The other bits of each bus, the scan ports, scan shift mode and other slews and loads were not. The models
+therefore serve floorplanning and the top's early timing, with the ranges above as margins. Timing across the
+block's boundary is signed off flat, with the block's netlist and SPEF.

@@ -85,3 +85,31 @@ $(VIEW_DIR)/$(BLOCK)_%.lib: $(VIEW_DIR)/$(BLOCK)_%.spef constraints/func.sdc
 
 $(VIEW_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef)
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_RUN))
+
+# ------------------------------------------------------------------------------
+# Model accuracy
+# ------------------------------------------------------------------------------
+
+# The Liberty models are timed in a wrapper against the block's netlist and
+# SPEF from view files already built. These targets never build a view, and a
+# missing file stops the first session. Each session holds one corner, like
+# the session that wrote the model.
+.PHONY: model-accuracy model-accuracy-eco model-accuracy-files
+
+STA ?= sta
+
+ACCURACY_STEPS = $(foreach corner,$(VIEW_CORNERS),block_$(corner) model_$(corner))
+ACCURACY_RUN   = VIEW_DIR=$(VIEW_DIR) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/model_accuracy.tcl
+
+model-accuracy:
+	@$(MAKE) --no-print-directory model-accuracy-files VIEW_DB=$(BUILD)/6_final.odb
+
+model-accuracy-eco:
+	@$(MAKE) --no-print-directory model-accuracy-files VIEW_DB=$(ECO_DB)
+
+model-accuracy-files: $(foreach step,$(ACCURACY_STEPS),$(VIEW_DIR)/logs/accuracy_$(step).txt)
+	$(call run_view,accuracy_report,ACCURACY_STEP=report $(ACCURACY_RUN))
+	@echo "model accuracy: $(VIEW_DIR)/model_accuracy.txt"
+
+$(VIEW_DIR)/logs/accuracy_%.txt: FORCE
+	$(call run_view,accuracy_$*,ACCURACY_STEP=$* $(ACCURACY_RUN))
