@@ -92,24 +92,24 @@ The findings and their coverage are listed in the table below. Bench runs are na
        landing banks read. The range test is one carry tree.
      - Placed timing at SS: worst path from a range macro output with at least 118 ps of slack, and positive
        with the kit update applied.
-     - passes at sign-off: 135.3 ps on extracted wires (final stage report, run signoff-5). Kit update: 18.2
-       ps, positive, in trial eco-2 on run signoff-2's database (103.9 ps before the update); ECO of run
-       signoff-5: 57.0 ps, positive, on wires extracted with the updated rules (104.8 ps with the update's
-       capacitance before the replacement)
+     - passes at sign-off: 135.3 ps on extracted wires (final stage report, runs signoff-5 and signoff-6). Kit update: 18.2
+       ps, positive, in trial eco-2 on run signoff-2's database (103.9 ps before the update); ECO of runs
+       signoff-5 and signoff-6: 57.0 ps, positive, on wires extracted with the updated rules (104.8 ps with the
+       update's capacitance before the replacement)
    * - DR-10
      - Sparse M7 straps could not hold the count strip within 2% drop.
      - medium
      - M7 straps at most about 25 um apart over the count strip, with multi-cut V5 and V6 arrays.
      - Sign-off IR check with the specified macro powers, worst drop per rail in the run record.
-     - passes: 1.39% on VDD and 1.25% on VSS at TT with the specified macro powers (runs signoff-1, signoff-3
-       and signoff-5); the IR check passes in runs signoff-4 and signoff-5
+     - passes: 1.39% on VDD and 1.25% on VSS at TT with the specified macro powers (runs signoff-1, signoff-3,
+       signoff-5 and signoff-6); the IR check passes in runs signoff-4 to signoff-6
    * - DR-11
      - The plan listed an own script for skew at port registers, which the sign-off command checks.
      - medium
      - The script is dropped.
      - Sign-off clocks check, port skew items.
-     - passes for port skew in runs signoff-1 to signoff-3 (56.7 ps in signoff-3) and signoff-5 (54.7 ps at
-       SS); failed in run signoff-4 at one register (72.0 ps, CL-8)
+     - passes for port skew in runs signoff-1 to signoff-3 (56.7 ps in signoff-3) and signoff-5 and signoff-6
+       (54.7 ps at SS, 47.6 ps in the ECO); failed in run signoff-4 at one register (72.0 ps, CL-8)
 
 3 Later findings
 ----------------
@@ -224,8 +224,9 @@ The notes taken into the plan are listed in the table below.
 
 The misses of the full runs (runs signoff-1 to signoff-4) led to the flow changes listed in the table below.
 Each changes the layout but not the RTL, which stays frozen at commit ``9f13f45``. The covering run of each is
-run signoff-5, a clean clone of commit ``dc8908a`` taken through ``make signoff``, unless the row names
-another.
+run signoff-6, a clean clone of commit ``a4edcaf`` taken through ``make signoff``, which gave SIGNOFF PASS for
+both databases and rebuilt every database of run signoff-5 byte for byte, so the figures below are those of
+both runs unless the row names another.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +263,13 @@ another.
    * - CL-5
      - Detailed routing took about 100 minutes.
      - M5 over the standard cells at 10.8 um, half the macro pitch (run signoff-2), taken back in run signoff-3.
-     - ``route_4.rst``, ``signoff_3.rst``
+     - ``route_4.rst``, ``signoff_3.rst``, ``route_time_2.rst``
      - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103
        minutes and its VSS drop rose to 2.14% against 2%. With the grid of run signoff-1 again (1.25% on VSS),
-       runs signoff-3 to signoff-5 routed in 84 to 99 minutes at 10 threads. The router's reports point to
-       local crowding on M2 and M3 with 16% global usage (``route_time_1.rst``); the cause is not found
+       runs signoff-3 to signoff-6 routed in 78 to 99 minutes at 10 threads. Two thirds of the violations
+       after iteration 1 lie in the north-west flop arrays, 2.6 times as many per cell as elsewhere, and
+       halving the rail stacks alone gained a tenth of iteration 0 but read 2.11% on VSS
+       (``route_time_1.rst``, ``route_time_2.rst``). Spreading the arrays is the fix to try; not made
    * - CL-6
      - Range compare 103.9 ps and 64-bit add 64.9 ps at SS extracted, against the plan's 118 ps (run
        signoff-2).
@@ -295,8 +298,8 @@ another.
        select, after the ECO repair's 20% margin on estimated wires (run signoff-5's ECO).
      - The ECO's hold stage swaps the drivers of nets above 92% of the limit on extracted wires to the next
        faster flavor, keeping footprint and wires (commit ``1466c27``).
-     - ``signoff_5.rst``
-     - passes: worst slew 294.6 ps at SS; the ECO's sign-off passes (run signoff-5, section 5)
+     - ``signoff_5.rst``, ``signoff_6.rst``
+     - passes: worst slew 294.6 ps at SS; the ECO's sign-off passes within ``make signoff`` (run signoff-6)
 
 7 Not adopted
 -------------

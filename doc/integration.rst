@@ -8,9 +8,11 @@ orc_cache integration
 flat on ASAP7 as one block with 24 SRAM macros and runs its core at 850 MHz. Its ports, data formats, registers
 and resets are specified in the orc_cache interface document, and its internal organization in the orc_cache plan.
 
-Every figure below names the run it comes from. Run signoff-5 is the release run of the frozen block and the
-kit update, recorded in "Sign-off run 5: the release run of the frozen block and the kit update". Its Liberty
-models were built from its frozen database by the view targets of section 11. Pin and supply geometry were read
+Every figure below names the run it comes from. Run signoff-5 is recorded in "Sign-off run 5: the release run
+of the frozen block and the kit update", and its Liberty models were built from its databases by the view
+targets of section 11. Run signoff-6, recorded in "Sign-off run 6: both databases from one make signoff",
+rebuilt both databases byte for byte from an empty build folder and signed them off, so every figure of run
+signoff-5 holds for it. Pin and supply geometry were read
 from the database of run signoff-1, the first full run on the routed block; the floorplan, pin and grid scripts
 that place them have changed only in comments since, and the ECO's sign-off holds ports, pins, outline and the
 M8 and M9 layers of the frozen database.
@@ -235,10 +237,10 @@ the same limits; the frozen database's views served the top's early work.
 ================  ===================================  ======================================================
 Database          File                                 Status
 ================  ===================================  ======================================================
-Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in run signoff-5's release
-                                                       run (``signoff run --release``)
-ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS of ``make signoff-eco`` at
-                                                       commit ``1466c27`` on run signoff-5's build
+Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in ``make signoff`` of run
+                                                       signoff-6
+ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS in ``make signoff`` of run
+                                                       signoff-6
 ================  ===================================  ======================================================
 
 11 Views

@@ -233,6 +233,26 @@ are standard cells without taps.
      - 0
      - 32,356
      - signoff_5.rst
+   * - signoff-6
+     - clean clone of a4edcaf, ``make signoff``; every database equal to signoff-5's
+     - GDS and sign-off of both databases in one run: SIGNOFF PASS twice; release runs lost
+     - +40.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 30,018
+     - signoff_6.rst
+   * - route-time-2
+     - copies of signoff-5's global route: violations mapped; V2 to V4 stacks halved
+     - detailed route iterations 0 and 1, 4 threads; IR of the sparser grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,594
+     - 30,018
+     - route_time_2.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -256,6 +276,8 @@ signoff_4.rst          Both guards fixed; port skew miss at one register
 signoff_5.rst          Port-register pass; release run of the frozen block and the kit update ECO
 port_skew_1.rst        Cause of run signoff-4's port skew miss and the tree-stage trials
 route_time_1.rst       The global and detailed router's reports read for the route time
+route_time_2.rst       Router violations mapped; rail stacks halved on a copy; IR of that grid
+signoff_6.rst          Both databases signed off from one make signoff
 eco_1.rst              Kit update ECO, changed nets routed among held wires
 eco_2.rst              Kit update ECO with a full route, signed off on a trial configuration
 route_4.rst            Detailed route trial on a sparser supply grid

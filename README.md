@@ -11,36 +11,34 @@ SRAM macros.
 ![orc_cache routed](doc/images/orc_cache_routed.png)
 
 The picture shows the routed frozen block of run signoff-5, drawn from its GDS by `flow/routed_picture.py` (`make
-routed-picture`) and copied into `doc/images/`: macros light blue, signal wires M2 blue, M3 red, M4 green, M5
-orange, M6 purple and M7 teal, the supply grid faint grey. Headers enter west and descriptors leave east. The
-twelve 256x128 macros form the middle row in mirrored pairs, range banks west and landing banks east, with the
-tag banks at the west edge and the count banks along the north edge. The line manager's flop arrays sit in the
-north-west.
+routed-picture`) and copied into `doc/images/`. Run signoff-6 rebuilt the same database byte for byte. Macros are
+light blue, signal wires M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 teal, the supply grid faint grey.
+Headers enter west and descriptors leave east. The twelve 256x128 macros form the middle row in mirrored pairs,
+range banks west and landing banks east, with the tag banks at the west edge and the count banks along the north
+edge. The line manager's flop arrays sit in the north-west.
 
 ## Status
 
-Every figure in this file comes from run signoff-5 unless it names another: a clean clone of commit `dc8908a`
+Every figure in this file comes from run signoff-6 unless it names another: a clean clone of commit `a4edcaf`
 taken through `make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_JOBS=5` from an empty build folder, with nothing
-done by hand to the flow or the ECO (`runs/signoff_5.rst`). That run's ECO sign-off failed slew on three nets,
-and commit `1466c27` mended the ECO's hold stage; the ECO figures come from `make signoff-eco` at that commit on
-a copy of run signoff-5's build, which ran the ECO again from its hold stage (section 5 of the record). The
-other commits after `dc8908a` change only records, documents and `signoff/pending`, which no stage reads.
+done by hand, in 3 hours 59 minutes (`runs/signoff_6.rst`). The commits after `a4edcaf` change only records,
+documents and the model-accuracy target of the views, which no stage of the flow or the ECO reads. At a pinned
+thread count the flow repeats exactly: every database of run signoff-6 is byte for byte the one of run
+signoff-5's build (with the ECO's hold stage of commit `1466c27`), so the stage figures of `runs/signoff_5.rst`
+hold for it.
 
-The frozen block is **signed off**. `signoff run --release` of `signoff/orc_cache.toml` on run signoff-5's build
-gave `SIGNOFF PASS orc_cache: 29 passed` (`runs/signoff_5.rst`, section 4). The sign-off run inside `make
-signoff` itself had ended `SIGNOFF FAIL` for one reason only: run signoff-4's pending row for port skew had
-nothing under it any more, which the command fails. The row was removed (commit `49d1bd8`, which changes no
-input of the flow) and the release run followed on the same build. The own checks pass: floorplan and scan
-targets, SLVT share, scan shift through all nine chains, four-state check and latency. `make signoff` has
-therefore not yet given a pass within its own run; with `signoff/pending` empty it should, and that run has
-not been made.
+The frozen block is **signed off**. Within `make signoff`, `signoff run --record` of `signoff/orc_cache.toml`
+gave `SIGNOFF PASS orc_cache: 28 passed`, and every own check passed: floorplan and scan targets, SLVT share,
+scan shift through all nine chains, four-state check and latency. Its release run (`make release`) was started on
+that build and cut off when the machine was replaced; run signoff-7 repeats the build for it.
 
-The kit update (ECO on the frozen routed database) is **signed off**. `make signoff-eco` at commit `1466c27`, on a copy of run
-signoff-5's build, ran the ECO's hold stage, final stage and GDS again, then its own checks and `signoff run
---record` of `signoff/orc_cache_eco.toml`, which gave `SIGNOFF PASS orc_cache_eco: 29 passed` (`runs/signoff_5.rst`,
-section 5). The ECO replaced all 1,757 banned instances (XOR2, XNOR2 and MAJ) by 4,006 proven cells, routed the
-block again with no violation, and keeps outline, macros, pins and the supply grid of the frozen database. Its
-release run (`signoff run --release`) has not been made.
+The kit update (ECO on the frozen routed database) is **signed off**. In the same `make signoff`, the ECO's own
+checks passed and `signoff run --record` of `signoff/orc_cache_eco.toml` gave `SIGNOFF PASS orc_cache_eco: 29
+passed`. Its release run was cut off with the frozen block's. An earlier release run of the ECO
+configuration, on run signoff-5's build at commit `a4edcaf` (the same ECO database), gave `SIGNOFF PASS
+orc_cache_eco: 30 passed`. The ECO replaced all 1,757 banned instances (XOR2, XNOR2 and MAJ) by 4,006 proven cells,
+routed the block again with no violation, and keeps outline, macros, pins and the supply grid of the frozen
+database.
 
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. None has been made.
@@ -54,7 +52,7 @@ failing test, written in its commit message. None has been made.
 | Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | `signoff run`, clocks |
 | Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | `signoff run`, clocks |
 | Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | `signoff run` |
-| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (3 nets over in run signoff-5 before commit `1466c27`) | `signoff run`, electrical |
+| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | `signoff run`, electrical |
 | Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | final stage reports |
 | 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | final stage reports |
 | Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | final stage reports |
@@ -81,22 +79,23 @@ with the kit update's rules.
 
 ## Open items
 
-- `make signoff` has not given a pass within one run: the frozen half of run signoff-5 failed only on the stale
-  pending row, and its ECO half on three slew pins that commit `1466c27` mends. A `make signoff` of the present
-  commit from an empty build folder has not been run (about 4 hours at 6 threads, 10 for routing).
+- `signoff run --release` has not completed on run signoff-6's build: its release runs were lost when the machine
+  was replaced. The frozen block's last release pass is run signoff-5's (`SIGNOFF PASS orc_cache: 29 passed`).
 - Port-register skew passes with 4.1 ps to spare at SS. The widest register, `u_lookup.match_mtu[2]`, is the
-  last flop of scan chain 6 and drives `scan_out[6]`, which sign-off counts as a port in functional mode; the
+  last flop of scan chain 6 and drives `scan_out[6]`, which sign-off counts as a port in functional mode. The
   tree stage's port-register pass leaves scan ports out, and the chains are ordered after it.
-- Detailed routing takes 84 to 99 minutes at 10 threads, and the ECO's full route 101 minutes. The router's
-  reports point to local crowding on M2 and M3 with 16% global usage and no overflow (`runs/route_time_1.rst`);
-  the cause is not found, and the flop-array suspect is untested.
+- Detailed routing takes 78 to 99 minutes at 10 threads, and the ECO's full route 84 to 102 minutes. The
+  router's violations lie two thirds in the north-west, where the line manager's flop arrays sit five times as
+  densely as the rest of the free area, and a sparser grid gained a tenth of the first iteration but broke the
+  IR limit (`runs/route_time_2.rst`). Spreading the flop arrays is the fix to try; it changes the frozen
+  database and has not been made.
 - After the kit update the range compare keeps 57.0 ps, the landing select 51.4 ps and the 64-bit add 30.1 ps on
   extracted wires. All stay positive, as the plan asks, but the add and the landing select lost about 80 and
   65 ps between the ECO's repair and its route (`runs/signoff_5.rst`, section 5).
-- `signoff run --release` has not been run on the ECO configuration; it needs the ECO's record first.
 - The hand-off views were built for both databases in run signoff-5's clones (`make views-frozen`, 520 s, and
-  `make views-eco`, 475 s, at one thread a session); none is committed. The accuracy table of the integration notes is from run signoff-1's models, which read up to
-  26 ps optimistic on input checks and 119 ps on early clock-to-output at SS against the block's own timing.
+  `make views-eco`, 475 s, at one thread a session), not in run signoff-6, whose databases are the same files.
+  None is committed. The Liberty models read up to 28 ps optimistic on input checks and 87 ps (ECO 93 ps) on early
+  clock-to-output at SS against the block's own timing (`make model-accuracy`, integration notes, section 11.2).
 - The line manager's flop arrays sit in the north-west, not in the south band the plan names, with no fence.
 - Mutants: 29 of 30 are caught (`runs/mutants_2.rst`). The one left, the allocator's CAPTURE term stuck at 1,
   is proved by `make mutant-proofs` to change no port, but the sign-off command still lists it.
@@ -114,7 +113,8 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early` |
-| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the ECO's stages; then the ECO's own checks and sign-off; fails if either sign-off fails (about 4 hours at 6 threads, 10 for routing) |
+| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the ECO's stages; then the ECO's own checks and sign-off; fails if either sign-off fails (4 hours at 6 threads, 10 for routing) |
+| `make release` | `signoff run --release` of both configurations on the built databases, after `make signoff` (about 40 minutes) |
 | `make signoff-frozen` | The flow from RTL to GDS, the own checks and the full `signoff run` of `signoff/orc_cache.toml` in both modes, recorded in `runs/signoff.csv` (about 2 h 50 min at 6 threads, 10 for routing) |
 | `make signoff-eco` | The kit update's ECO on the frozen final database, its own checks and `signoff run` of `signoff/orc_cache_eco.toml`, recorded |
 | `make eco` | The ECO stages alone, into `build/orc_cache_eco/` |
@@ -126,6 +126,7 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make mutant-proofs` | Port-equivalence proof of the surviving mutant |
 | `make routed-picture` | The routed block drawn from its GDS |
 | `make views` | Hand-off views of the frozen and the ECO database; never builds a database, so any thread count serves |
+| `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at each corner (`model-accuracy-eco` for the ECO) |
 | `make kit-update` | The kit update's Liberty, placement RC and extraction rules under `build/kit_update/` |
 | `make check-kit` | The kit update's files against the installed kit |
 | `make check-eco` | An ECO database against the frozen one: no banned cell, macros and supply wiring unchanged |
