@@ -226,7 +226,8 @@ The misses of the full runs (runs signoff-1 to signoff-4) led to the flow change
 Each changes the layout but not the RTL, which stays frozen at commit ``9f13f45``. The covering run of each is
 run signoff-6, a clean clone of commit ``a4edcaf`` taken through ``make signoff``, which gave SIGNOFF PASS for
 both databases and rebuilt every database of run signoff-5 byte for byte, so the figures below are those of
-both runs unless the row names another.
+both runs unless the row names another. Run signoff-7 rebuilt the same databases on a replaced machine and
+passed the release runs of both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +264,15 @@ both runs unless the row names another.
    * - CL-5
      - Detailed routing took about 100 minutes.
      - M5 over the standard cells at 10.8 um, half the macro pitch (run signoff-2), taken back in run signoff-3.
-     - ``route_4.rst``, ``signoff_3.rst``, ``route_time_2.rst``
+     - ``route_4.rst``, ``signoff_3.rst``, ``route_time_2.rst``, ``route_time_3.rst``
      - open: a trial cut the first iteration by a third of its processor time, but run signoff-2 routed in 103
        minutes and its VSS drop rose to 2.14% against 2%. With the grid of run signoff-1 again (1.25% on VSS),
        runs signoff-3 to signoff-6 routed in 78 to 99 minutes at 10 threads. Two thirds of the violations
        after iteration 1 lie in the north-west flop arrays, 2.6 times as many per cell as elsewhere, and
        halving the rail stacks alone gained a tenth of iteration 0 but read 2.11% on VSS
-       (``route_time_1.rst``, ``route_time_2.rst``). Spreading the arrays is the fix to try; not made
+       (``route_time_1.rst``, ``route_time_2.rst``). Spreading the arrays (placement density 0.30) cut the
+       violations after iteration 1 from 1,594 to 980 but not the time of iterations 0 and 1, and cost 39 ps of
+       setup at global route (``route_time_3.rst``); not adopted
    * - CL-6
      - Range compare 103.9 ps and 64-bit add 64.9 ps at SS extracted, against the plan's 118 ps (run
        signoff-2).

@@ -12,7 +12,8 @@ Every figure below names the run it comes from. Run signoff-5 is recorded in "Si
 of the frozen block and the kit update", and its Liberty models were built from its databases by the view
 targets of section 11. Run signoff-6, recorded in "Sign-off run 6: both databases from one make signoff",
 rebuilt both databases byte for byte from an empty build folder and signed them off, so every figure of run
-signoff-5 holds for it. Pin and supply geometry were read
+signoff-5 holds for it. Run signoff-7, recorded in "Sign-off run 7: both databases again on a replaced machine,
+and the release runs", rebuilt them once more on a replaced machine, byte for byte, and gave the release runs. Pin and supply geometry were read
 from the database of run signoff-1, the first full run on the routed block; the floorplan, pin and grid scripts
 that place them have changed only in comments since, and the ECO's sign-off holds ports, pins, outline and the
 M8 and M9 layers of the frozen database.
@@ -237,10 +238,12 @@ the same limits; the frozen database's views served the top's early work.
 ================  ===================================  ======================================================
 Database          File                                 Status
 ================  ===================================  ======================================================
-Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in ``make signoff`` of run
-                                                       signoff-6
-ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS in ``make signoff`` of run
-                                                       signoff-6
+Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in ``make signoff`` of runs
+                                                       signoff-6 and signoff-7, and in run signoff-7's
+                                                       release run
+ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS in ``make signoff`` of runs
+                                                       signoff-6 and signoff-7, and in run signoff-7's
+                                                       release run
 ================  ===================================  ======================================================
 
 11 Views
@@ -349,7 +352,8 @@ Reset                   ``rst_n``, ``apb_rst_n``
 The figures below come from ``make model-accuracy THREADS=1`` on the frozen block's views of run signoff-5
 (section 11.1), run in a separate clone whose build folder linked those view files. The comparison took about
 140 s at one thread, 33 to 34 s for each session on the block and 11 to 14 s for each on a model. The table
-below gives four inputs and four outputs at SS, in ps.
+below gives four inputs and four outputs at SS, in ps. Run signoff-7 built the views again from the same
+databases and ``make model-accuracy`` and ``make model-accuracy-eco`` gave the same rows and ranges.
 
 =====================  ======================  ==========  ==========  ===============
 Port                   Time at the pin         Block       Model       Model - block

@@ -253,6 +253,26 @@ are standard cells without taps.
      - 1,594
      - 30,018
      - route_time_2.rst
+   * - route-time-3
+     - clean clone of 164f008, placement density 0.30 for 0.62
+     - global route; detailed route iterations 0 and 1, 4 threads
+     - +1.9
+     - 0
+     - +10.0
+     - 0
+     - 980
+     - 30,125
+     - route_time_3.rst
+   * - signoff-7
+     - clean clone of d68b224 on a replaced machine, ``make signoff``; every database equal to signoff-6's
+     - GDS and sign-off of both databases: SIGNOFF PASS twice; release runs
+     - +40.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 30,018
+     - signoff_7.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -278,6 +298,8 @@ port_skew_1.rst        Cause of run signoff-4's port skew miss and the tree-stag
 route_time_1.rst       The global and detailed router's reports read for the route time
 route_time_2.rst       Router violations mapped; rail stacks halved on a copy; IR of that grid
 signoff_6.rst          Both databases signed off from one make signoff
+route_time_3.rst       Flop arrays spread by a lower placement density; detailed-route trial
+signoff_7.rst          Both databases rebuilt on a replaced machine; release runs of both
 eco_1.rst              Kit update ECO, changed nets routed among held wires
 eco_2.rst              Kit update ECO with a full route, signed off on a trial configuration
 route_4.rst            Detailed route trial on a sparser supply grid

@@ -11,7 +11,8 @@ SRAM macros.
 ![orc_cache routed](doc/images/orc_cache_routed.png)
 
 The picture shows the routed frozen block of run signoff-5, drawn from its GDS by `flow/routed_picture.py` (`make
-routed-picture`) and copied into `doc/images/`. Run signoff-6 rebuilt the same database byte for byte. Macros are
+routed-picture`) and copied into `doc/images/`. Runs signoff-6 and signoff-7 rebuilt the same database byte
+for byte. Macros are
 light blue, signal wires M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 teal, the supply grid faint grey.
 Headers enter west and descriptors leave east. The twelve 256x128 macros form the middle row in mirrored pairs,
 range banks west and landing banks east, with the tag banks at the west edge and the count banks along the north
@@ -19,24 +20,23 @@ edge. The line manager's flop arrays sit in the north-west.
 
 ## Status
 
-Every figure in this file comes from run signoff-6 unless it names another: a clean clone of commit `a4edcaf`
+Every figure in this file comes from run signoff-7 unless it names another: a clean clone of commit `d68b224`
 taken through `make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_JOBS=5` from an empty build folder, with nothing
-done by hand, in 3 hours 59 minutes (`runs/signoff_6.rst`). The commits after `a4edcaf` change only records,
-documents and the model-accuracy target of the views, which no stage of the flow or the ECO reads. At a pinned
-thread count the flow repeats exactly: every database of run signoff-6 is byte for byte the one of run
-signoff-5's build (with the ECO's hold stage of commit `1466c27`), so the stage figures of `runs/signoff_5.rst`
-hold for it.
+done by hand, in 4 hours 17 minutes, then `make release` on its build (`runs/signoff_7.rst`). The commits after
+`d68b224` change only records and documents, which no stage of the flow or the ECO reads. At a pinned thread
+count the flow repeats exactly: run signoff-7, on a replaced machine, rebuilt every database of runs signoff-5
+and signoff-6 byte for byte, so the stage figures of `runs/signoff_5.rst` hold for it.
 
 The frozen block is **signed off**. Within `make signoff`, `signoff run --record` of `signoff/orc_cache.toml`
 gave `SIGNOFF PASS orc_cache: 28 passed`, and every own check passed: floorplan and scan targets, SLVT share,
-scan shift through all nine chains, four-state check and latency. Its release run (`make release`) was started on
-that build and cut off when the machine was replaced; run signoff-7 repeats the build for it.
+scan shift through all nine chains, four-state check and latency. Its release run, `signoff run --release` by
+`make release-frozen` on the same build, gave `SIGNOFF PASS orc_cache: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`.
 
 The kit update (ECO on the frozen routed database) is **signed off**. In the same `make signoff`, the ECO's own
 checks passed and `signoff run --record` of `signoff/orc_cache_eco.toml` gave `SIGNOFF PASS orc_cache_eco: 29
-passed`. Its release run was cut off with the frozen block's. An earlier release run of the ECO
-configuration, on run signoff-5's build at commit `a4edcaf` (the same ECO database), gave `SIGNOFF PASS
-orc_cache_eco: 30 passed`. The ECO replaced all 1,757 banned instances (XOR2, XNOR2 and MAJ) by 4,006 proven cells,
+passed`. Its release run, by `make release-eco`, gave `SIGNOFF PASS orc_cache_eco: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`. The ECO replaced all 1,757 banned instances (XOR2, XNOR2 and MAJ) by 4,006 proven cells,
 routed the block again with no violation, and keeps outline, macros, pins and the supply grid of the frozen
 database.
 
@@ -79,22 +79,22 @@ with the kit update's rules.
 
 ## Open items
 
-- `signoff run --release` has not completed on run signoff-6's build: its release runs were lost when the machine
-  was replaced. The frozen block's last release pass is run signoff-5's (`SIGNOFF PASS orc_cache: 29 passed`).
 - Port-register skew passes with 4.1 ps to spare at SS. The widest register, `u_lookup.match_mtu[2]`, is the
   last flop of scan chain 6 and drives `scan_out[6]`, which sign-off counts as a port in functional mode. The
   tree stage's port-register pass leaves scan ports out, and the chains are ordered after it.
-- Detailed routing takes 78 to 99 minutes at 10 threads, and the ECO's full route 84 to 102 minutes. The
+- Detailed routing takes 78 to 99 minutes at 10 threads, and the ECO's full route 84 to 102 minutes (94 and 92
+  in run signoff-7, beside other runs). The
   router's violations lie two thirds in the north-west, where the line manager's flop arrays sit five times as
   densely as the rest of the free area, and a sparser grid gained a tenth of the first iteration but broke the
-  IR limit (`runs/route_time_2.rst`). Spreading the flop arrays is the fix to try; it changes the frozen
-  database and has not been made.
+  IR limit (`runs/route_time_2.rst`). Spreading the flop arrays on a trial copy (placement density 0.30 for
+  0.62) cut the violations left after iteration 1 from 1,594 to 980, but iterations 0 and 1, over half of the
+  route, took no less time, and setup at global route fell from +40.7 to +1.9 ps (`runs/route_time_3.rst`). The
+  frozen database keeps its placement; padding on the line manager's flops alone is untried.
 - After the kit update the range compare keeps 57.0 ps, the landing select 51.4 ps and the 64-bit add 30.1 ps on
   extracted wires. All stay positive, as the plan asks, but the add and the landing select lost about 80 and
   65 ps between the ECO's repair and its route (`runs/signoff_5.rst`, section 5).
-- The hand-off views were built for both databases in run signoff-5's clones (`make views-frozen`, 520 s, and
-  `make views-eco`, 475 s, at one thread a session), not in run signoff-6, whose databases are the same files.
-  None is committed. The Liberty models read up to 28 ps optimistic on input checks and 87 ps (ECO 93 ps) on early
+- The hand-off views were built for both databases of run signoff-7 (`make views-frozen`, 367 s, and `make
+  views-eco`, 499 s, at one thread a session); none is committed. The Liberty models read up to 28 ps optimistic on input checks and 87 ps (ECO 93 ps) on early
   clock-to-output at SS against the block's own timing (`make model-accuracy`, integration notes, section 11.2).
 - The line manager's flop arrays sit in the north-west, not in the south band the plan names, with no fence.
 - Mutants: 29 of 30 are caught (`runs/mutants_2.rst`). The one left, the allocator's CAPTURE term stuck at 1,
