@@ -12,7 +12,7 @@ then needs less time, judged by the same detailed-route trial.
 2 Trial
 -------
 
-Trial D ran the frozen flow in a clean clone of commit ``164f008`` with one change, the global placement's target
+Trial D ran the frozen flow in a clean clone of commit ``d68b224`` with one change, the global placement's target
 density in ``flow/orc_cache/place.tcl`` lowered from 0.62 to 0.30, through ``make
 build/orc_cache/5_1_global_route.odb THREADS=5``. The flow's global placer packs cells up to its target density
 and leaves the rest of the free area empty, so a lower target spreads every cluster, the flop arrays first. Its
@@ -47,8 +47,8 @@ Iteration 1, CPU                        3 h 43 min         4 h 11 min
 
 Trial A's figures are those of route time 2, except the region counts of cells, flops and area, which the trial's
 count script took from run signoff-7's global-routed database (the same file) with the same split. Trial D's
-iteration 1 ran at a lowered priority once run signoff-7's route had ended, beside that run's sign-off and ECO;
-its processor time is therefore an upper bound.
+iteration 1 ran at a lowered priority, beside the end of run signoff-7's route and then that run's sign-off and
+ECO; its processor time is therefore an upper bound.
 
 Spreading took two fifths of the cells out of the north-west, and the violations left after iteration 1 there fell
 from 1,047 to 288. Elsewhere they rose from 547 to 692, with 11% more wire. After iteration 1 the block holds 39%

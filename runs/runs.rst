@@ -254,7 +254,7 @@ are standard cells without taps.
      - 30,018
      - route_time_2.rst
    * - route-time-3
-     - clean clone of 164f008, placement density 0.30 for 0.62
+     - clean clone of d68b224, placement density 0.30 for 0.62
      - global route; detailed route iterations 0 and 1, 4 threads
      - +1.9
      - 0

@@ -6,10 +6,10 @@ Sign-off run 7: both databases again on a replaced machine, and the release runs
 
 Run signoff-6's release runs were lost when the machine was replaced, with its build folder. Run signoff-7 took
 a clean clone of commit ``d68b224`` on the new machine through ``make signoff THREADS=6 ROUTE_THREADS=10
-SIGNOFF_JOBS=5`` from an empty build folder, with nothing done by hand, from 13:00 to 17:18 (4 hours 17 minutes), and then ``make
-release`` on its build. Since commit ``a4edcaf`` (run signoff-6) the commits added ``make model-accuracy`` and
+SIGNOFF_JOBS=5`` from an empty build folder, with nothing done by hand, from 13:00 to 17:18 (4 hours 17
+minutes), and then ``make release`` on its build. Since commit ``a4edcaf`` (run signoff-6) the commits added ``make model-accuracy`` and
 records; no input of the flow or the ECO changed. Trial D of ``route_time_3.rst`` (4 threads) ran beside its
-detailed route, and was set to a lower priority once that route had ended.
+detailed route, and was set to a lower priority during that route's third iteration.
 
 Every database is the same file, byte for byte, as in run signoff-6 (first ten digits of the MD5 sum):
 
