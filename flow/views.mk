@@ -29,13 +29,26 @@ VIEW_MODES   = func shift
 VIEW_SCRIPTS = flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/route.tcl flow/views.tcl
 VIEW_RUN     = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) VIEW_RULES=$(VIEW_RULES) $(OPENROAD_RUN) flow/views.tcl
 
+STA ?= sta
+MODEL_SCRIPTS = flow/setup.tcl flow/$(BLOCK)/setup.tcl flow/timing_model.tcl
+MODEL_RUN     = VIEW_DIR=$(VIEW_DIR) $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/timing_model.tcl
+
 VIEW_FILES = $(VIEW_DIR)/$(BLOCK).gds $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef $(VIEW_DIR)/$(BLOCK)_$(corner).lib) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef $(VIEW_DIR)/$(BLOCK)_$(corner)_min.lib $(VIEW_DIR)/$(BLOCK)_$(corner)_max.lib) \
              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(BLOCK)_$(mode).sdc)
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
+
+# Hand-off of a signed-off build: the views of both databases, then the
+# accuracy of both databases' Liberty models, in one command. It builds no
+# database and stops at the first failure.
+.PHONY: handoff
+handoff:
+	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory model-accuracy
+	@$(MAKE) --no-print-directory model-accuracy-eco
 
 # The frozen block first, so that two sessions never build its database at once
 views:
@@ -80,8 +93,11 @@ $(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DIR)/stamps/dat
 $(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DIR)/stamps/database $(VIEW_RULES) $(VIEW_SCRIPTS)
 	$(call run_view,spef_$*,VIEW_STEP=spef VIEW_CORNER=$* $(VIEW_RUN))
 
-$(VIEW_DIR)/$(BLOCK)_%.lib: $(VIEW_DIR)/$(BLOCK)_%.spef constraints/func.sdc
-	$(call run_view,lib_$*,VIEW_STEP=lib VIEW_CORNER=$* $(VIEW_RUN))
+# The min and max Liberty models of a corner come from one OpenSTA session on
+# the view files (flow/timing_model.tcl)
+$(VIEW_DIR)/$(BLOCK)_%_min.lib $(VIEW_DIR)/$(BLOCK)_%_max.lib: $(VIEW_DIR)/$(BLOCK)_%.spef $(VIEW_DIR)/$(BLOCK).v \
+        $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK)_func.sdc $(MODEL_SCRIPTS)
+	$(call run_view,lib_$*,VIEW_CORNER=$* $(MODEL_RUN))
 
 $(VIEW_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef)
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_RUN))
@@ -96,10 +112,8 @@ $(VIEW_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$
 # the session that wrote the model.
 .PHONY: model-accuracy model-accuracy-eco model-accuracy-files
 
-STA ?= sta
-
 ACCURACY_STEPS = $(foreach corner,$(VIEW_CORNERS),block_$(corner) model_$(corner))
-ACCURACY_RUN   = VIEW_DIR=$(VIEW_DIR) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/model_accuracy.tcl
+ACCURACY_RUN   = VIEW_DIR=$(VIEW_DIR) ACCURACY_PORTS="$(ACCURACY_PORTS)" $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/model_accuracy.tcl
 
 model-accuracy:
 	@$(MAKE) --no-print-directory model-accuracy-files VIEW_DB=$(BUILD)/6_final.odb
@@ -113,3 +127,19 @@ model-accuracy-files: $(foreach step,$(ACCURACY_STEPS),$(VIEW_DIR)/logs/accuracy
 
 $(VIEW_DIR)/logs/accuracy_%.txt: FORCE
 	$(call run_view,accuracy_$*,ACCURACY_STEP=$* $(ACCURACY_RUN))
+
+# Path reports of the ports in PORTS at CORNER, block and model side by side
+# in logs/accuracy_paths_block_CORNER.txt and logs/accuracy_paths_model_CORNER.txt
+.PHONY: model-paths model-paths-eco model-paths-files
+PORTS  ?= post_valid post_ready rst_n
+CORNER ?= ss
+
+model-paths:
+	@$(MAKE) --no-print-directory model-paths-files VIEW_DB=$(BUILD)/6_final.odb
+
+model-paths-eco:
+	@$(MAKE) --no-print-directory model-paths-files VIEW_DB=$(ECO_DB)
+
+model-paths-files:
+	@$(MAKE) --no-print-directory $(VIEW_DIR)/logs/accuracy_paths_block_$(CORNER).txt \
+	    $(VIEW_DIR)/logs/accuracy_paths_model_$(CORNER).txt ACCURACY_PORTS="$(PORTS)"

@@ -1,6 +1,8 @@
 # ==============================================================================
 # views.tcl : hand-off views of a routed block
 # ==============================================================================
+#
+# The Liberty models are written from these views by flow/timing_model.tcl.
 
 source flow/setup.tcl
 source flow/$block/route.tcl
@@ -22,7 +24,7 @@ proc corner_of {tag} {
     error "no corner is tagged $tag"
 }
 
-if {$view_step ni {lef netlist spef lib sdc}} { error "unknown view step $view_step" }
+if {$view_step ni {lef netlist spef sdc}} { error "unknown view step $view_step" }
 read_db $::env(VIEW_DB)
 
 # ------------------------------------------------------------------------------
@@ -60,35 +62,6 @@ if {$view_step eq "spef"} {
     extract_parasitics -ext_model_file $::env(VIEW_RULES)
     write_spef [temporary ${block}_$tag.spef]
     publish ${block}_$tag.spef
-}
-
-# ------------------------------------------------------------------------------
-# Liberty timing model, one corner, functional mode
-# ------------------------------------------------------------------------------
-
-# Each corner has a session of its own, because with several loaded the fast
-# model takes the slow corner's clock-to-output. The model's SDC leaves out
-# set_driving_cell, which write_timing_model would add to every arc.
-if {$view_step eq "lib"} {
-    set tag    $::env(VIEW_CORNER)
-    set corner [corner_of $tag]
-    read_libs $corner $place_vts
-    read_spef $view_dir/${block}_$tag.spef
-
-    set source [open $func_sdc]
-    set model_sdc $view_dir/logs/model_func_$tag.sdc
-    set sdc [open $model_sdc w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $sdc $line }
-    }
-    close $source
-    close $sdc
-
-    set ::clock_tree_built 1
-    read_constraints $model_sdc
-    report_parasitic_annotation -report_unannotated
-    write_timing_model -library_name ${block}_$tag -cell_name $block [temporary ${block}_$tag.lib]
-    publish ${block}_$tag.lib
 }
 
 # ------------------------------------------------------------------------------
