@@ -17,12 +17,14 @@
 #
 #   setup and hold       the margin that the data needs at the pin before and
 #                        after the clock edge at the clock pin, without clock
-#                        uncertainty, which the top adds to the model's check
+#                        uncertainty, which the top adds to the model's check,
+#                        at each transition of the data and the clock pins
 #   reset setup          the arrival at the pin plus the capturing register's
 #                        setup, so that the reset's max-delay bound, which
 #                        ignores clock latency, reads the block's own bound
 #   clock-to-output      the arrival at the pin from the clock edge at the
-#                        clock pin, and its transition there, at each load
+#                        clock pin, and its transition there, at each
+#                        transition of the clock pin and each load
 #   clock-tree path      the least early and greatest late arrival at the
 #                        clock's register pins
 #
@@ -38,6 +40,11 @@
 # write_timing_model's seven: with its seven, interpolation at 40 fF read up
 # to 2.1 ps off the block, with these twelve 1.4 ps.
 set model_loads {2.88 5.76 8.64 11.52 17.28 23.04 34.56 46.08 69.12 92.16 138.24 184.32}
+#
+# Every arc is measured at four transitions at the pins, in ps: the data pins'
+# for setup and hold, the clock pins' for every arc, so that a top's own edges
+# find the block's times. The clock-tree paths are taken at a zero transition.
+set model_slews {0 20 60 180}
 
 source flow/setup.tcl
 suppress_msg 1212
@@ -199,8 +206,26 @@ proc model_clock_tree {clock type table} {
 # Measurement of every table
 # ------------------------------------------------------------------------------
 
-# Returns a dict from {pin related type table} to {min values max values}
+# Transition at a pin: every data input or every clock pin
+proc model_transition {ports transition} {
+    if {[llength $ports]} { set_input_transition $transition $ports }
+}
+
+# Returns a dict from {pin related type table} to {min rows max rows}: a
+# check's rows run over the data pins' transition and its columns over the
+# clock pins'; a clock-to-output table's rows over the clock pins' transition
+# and its columns over the loads; a clock-tree path is one value, at a zero
+# transition on the clock pin
 proc model_measure {tables} {
+    set slews $::model_slews
+    set loads $::model_loads
+    set clock_names [lmap clock [all_clocks] { get_name $clock }]
+    set clock_ports [get_ports $clock_names]
+    set data_ports {}
+    foreach port [get_ports -quiet * -filter "direction == input"] {
+        if {[get_full_name $port] ni $clock_names} { lappend data_ports $port }
+    }
+
     # Inputs that need path by path timing
     set clocks_of {}
     set types_of {}
@@ -216,13 +241,39 @@ proc model_measure {tables} {
         if {[llength [lsort -unique $clocks]] > 1 || "hold_rising" ni [dict get $types_of $pin]} { lappend by_path $pin }
     }
 
-    set values {}
-    set loads {}
+    # Every arc type is one the model can hold
+    set outputs {}
     foreach item $tables {
         lassign $item pin related type table index
-        set key [list $pin $related $type $table]
         switch -- $type {
-            setup_rising - hold_rising {
+            setup_rising - hold_rising - min_clock_tree_path - max_clock_tree_path {}
+            rising_edge { if {![llength $index]} { error "timing model: table $table of $pin has no load index" } }
+            default { error "timing model: arc type $type of $pin is not handled" }
+        }
+    }
+
+    # Clock-tree paths, at a zero transition on the clock pins
+    model_transition $data_ports 0
+    model_transition $clock_ports 0
+    set values {}
+    foreach item $tables {
+        lassign $item pin related type table
+        if {$type ni {min_clock_tree_path max_clock_tree_path}} continue
+        # Each clock is named after its port, as the functional SDC creates it
+        if {$pin ni $clock_names} { error "timing model: no clock named after clock pin $pin" }
+        set value [model_clock_tree $pin $type $table]
+        if {$value eq ""} { error "timing model: no register clock pin of $pin" }
+        dict set values [list $pin $related $type $table] [list min $value max $value]
+    }
+
+    # Setup and hold, one pair of transitions at a time
+    foreach data_slew $slews {
+        model_transition $data_ports $data_slew
+        foreach clock_slew $slews {
+            model_transition $clock_ports $clock_slew
+            foreach item $tables {
+                lassign $item pin related type table
+                if {$type ni {setup_rising hold_rising}} continue
                 set port [get_ports $pin]
                 if {$pin in $by_path} {
                     set value [model_check_from_paths $port $related $type $table]
@@ -230,35 +281,36 @@ proc model_measure {tables} {
                     set value [model_check_from_slack $port $related $type $table]
                 }
                 if {$value eq ""} { error "timing model: no $type path from $pin to $related" }
-                dict set values $key [list min [list $value] max [list $value]]
+                lappend checks([list $pin $related $type $table]) $data_slew $value
             }
-            min_clock_tree_path - max_clock_tree_path {
-                # Each clock is named after its port, as the functional SDC creates it
-                if {![llength [get_clocks -quiet $pin]]} { error "timing model: no clock named after clock pin $pin" }
-                set value [model_clock_tree $pin $type $table]
-                if {$value eq ""} { error "timing model: no register clock pin of $pin" }
-                dict set values $key [list min [list $value] max [list $value]]
-            }
-            rising_edge {
-                if {![llength $index]} { error "timing model: table $table of $pin has no load index" }
-                set loads $::model_loads
-            }
-            default { error "timing model: arc type $type of $pin is not handled" }
         }
     }
+    foreach key [array names checks] {
+        set rows [lmap data_slew $slews {
+            set row {}
+            foreach {slew value} $checks($key) { if {$slew == $data_slew} { lappend row $value } }
+            set row
+        }]
+        dict set values $key [list min $rows max $rows]
+    }
 
-    # Clock-to-output, one load at a time on every output
+    # Clock-to-output, one load at a time on every output and one transition at
+    # a time on the clock pins
+    model_transition $data_ports 0
     foreach load $loads {
         set_load -pin_load $load [all_outputs]
         read_spef $::spef
-        foreach item $tables {
-            lassign $item pin related type table
-            if {$type ne "rising_edge"} continue
-            set key [list $pin $related $type $table]
-            foreach delay {min max} {
-                set value [model_output [get_ports $pin] $related $table $delay]
-                if {$value eq ""} { error "timing model: no $delay path from $related to $pin ($table)" }
-                dict set measured $key $delay $load $value
+        foreach clock_slew $slews {
+            model_transition $clock_ports $clock_slew
+            foreach item $tables {
+                lassign $item pin related type table
+                if {$type ne "rising_edge"} continue
+                set key [list $pin $related $type $table]
+                foreach delay {min max} {
+                    set value [model_output [get_ports $pin] $related $table $delay]
+                    if {$value eq ""} { error "timing model: no $delay path from $related to $pin ($table)" }
+                    dict set measured $key $delay $clock_slew $load $value
+                }
             }
         }
     }
@@ -266,7 +318,9 @@ proc model_measure {tables} {
         dict for {key by_delay} $measured {
             set entry {}
             foreach delay {min max} {
-                dict set entry $delay [lmap load $loads { dict get $by_delay $delay $load }]
+                dict set entry $delay [lmap clock_slew $slews {
+                    lmap load $loads { dict get $by_delay $delay $clock_slew $load }
+                }]
             }
             dict set values $key $entry
         }
@@ -278,17 +332,61 @@ proc model_measure {tables} {
 # Library of one kind
 # ------------------------------------------------------------------------------
 
-# The written model with every table's values replaced by the measured ones of
-# the min or max kind, its library renamed, its area the block's outline and
-# its output pins without capacitance
+proc model_numbers {values} { join [lmap value $values { format %.5f $value }] {, } }
+
+# The templates of the measured tables
+proc model_templates {indent} {
+    set slews [model_numbers $::model_slews]
+    set loads [model_numbers $::model_loads]
+    return [list \
+        "${indent}lu_table_template(model_check) \{" \
+        "${indent}  variable_1 : constrained_pin_transition;" \
+        "${indent}  variable_2 : related_pin_transition;" \
+        "${indent}  index_1(\"$slews\");" \
+        "${indent}  index_2(\"$slews\");" \
+        "${indent}\}" \
+        "${indent}lu_table_template(model_delay) \{" \
+        "${indent}  variable_1 : input_net_transition;" \
+        "${indent}  variable_2 : total_output_net_capacitance;" \
+        "${indent}  index_1(\"$slews\");" \
+        "${indent}  index_2(\"$loads\");" \
+        "${indent}\}"]
+}
+
+# One measured table, in the place of the written one
+proc model_table {indent table template rows} {
+    set index_2 [expr {$template eq "model_check" ? $::model_slews : $::model_loads}]
+    set lines [list "${indent}$table\($template\) \{" \
+                   "${indent}  index_1(\"[model_numbers $::model_slews]\");" \
+                   "${indent}  index_2(\"[model_numbers $index_2]\");"]
+    set strings [lmap row $rows { format {"%s"} [model_numbers $row] }]
+    lappend lines "${indent}  values([join $strings ", \\\n${indent}         "]);" "${indent}\}"
+    return $lines
+}
+
+# The written model with every table replaced by the measured one of the min
+# or max kind, its templates by the measured tables', its library renamed, its
+# area the block's outline and its output pins without capacitance
 proc model_write {skeleton target library kind values area} {
     set in [open $skeleton]
     set out [open $target w]
     set pin ""; set related ""; set type ""; set table ""; set direction ""
+    set skip ""
     set replaced 0
     foreach line [split [read $in] \n] {
+        # The rest of a group that was replaced, up to its closing brace
+        if {$skip ne ""} {
+            if {[regexp {^\s*\}\s*$} $line]} { set skip "" }
+            continue
+        }
         if {[regexp {^(\s*)library\s*\(\s*[^\)]+\)(.*)$} $line -> indent rest]} {
             set line "${indent}library ($library)$rest"
+        } elseif {[regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+            if {[info exists templates_written]} { error "timing model: $skeleton has more than one table template" }
+            set templates_written 1
+            puts $out [join [model_templates $indent] \n]
+            set skip template
+            continue
         } elseif {[regexp {^(\s*)area\s*:} $line -> indent]} {
             set line [format "%sarea : %.3f ;" $indent $area]
         } elseif {[regexp {^\s*bus\(} $line]} {
@@ -305,23 +403,27 @@ proc model_write {skeleton target library kind values area} {
             set related $name
         } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
             set type $name
-        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(\w+\)\s*\{} $line -> name]} {
-            set table $name
-        } elseif {[regexp {^(\s*)index_1\(} $line -> indent] && ($type eq "rising_edge" || $pin eq "")} {
-            # Load points of the clock-to-output tables and of their template
-            set line "${indent}index_1(\"[join [lmap load $::model_loads { format %.5f $load }] {, }]\");"
-        } elseif {[regexp {^(\s*)values\(} $line -> indent]} {
-            set key [list $pin $related $type $table]
+        } elseif {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(\w+\)\s*\{} $line -> indent name]} {
+            set key [list $pin $related $type $name]
             if {![dict exists $values $key]} { error "timing model: no measured values for $key" }
-            set numbers [lmap value [dict get $values $key $kind] { format %.5f $value }]
-            set line "${indent}values(\"[join $numbers ,]\");"
+            set measured [dict get $values $key $kind]
+            if {$type in {min_clock_tree_path max_clock_tree_path}} {
+                puts $out $line
+                puts $out "${indent}  values(\"[format %.5f $measured]\");"
+                puts $out "${indent}\}"
+            } else {
+                set template [expr {$type eq "rising_edge" ? "model_delay" : "model_check"}]
+                puts $out [join [model_table $indent $name $template $measured] \n]
+            }
             incr replaced
-            set table ""
+            set skip table
+            continue
         }
         puts $out $line
     }
     close $in
     close $out
+    if {$skip ne ""} { error "timing model: $skeleton ends inside a group" }
     if {$replaced != [dict size $values]} { error "timing model: $replaced tables written for [dict size $values] measured" }
 }
 

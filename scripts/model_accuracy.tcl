@@ -20,6 +20,16 @@ if {![regexp {^((paths_)?(block|model)_(ss|tt|ff)|report)$} $step]} { error "mod
 # constraints' own load, and one between the models' load points
 set loads {10 40}
 
+# Every time is compared twice: with a zero transition at every input and
+# clock pin (drive "none"), and with the driving cell that the block's own
+# constraints give every input and clock pin (drive "cell"). The limits hold
+# for drive none, the reading that the integration notes give the top. Drive
+# cell is reported beside it and held to no limit: the model's pins are lumped
+# capacitances, so a driver's delay into them is not that into the block's
+# wires, whatever the arcs hold.
+set drives {none cell}
+set limited_drives {none}
+
 # Limits, in ps, of a model time against the block's
 set optimism_limit  2.0
 set pessimism_limit 30.0
@@ -47,7 +57,7 @@ proc ps {seconds} { sta::time_sta_ui $seconds }
 # Times at the pin
 # ------------------------------------------------------------------------------
 
-# Each time goes into ::times under {port clock check edge load}: the worst
+# Each time goes into ::times under {port clock check edge load drive}: the worst
 # over every path of that kind. Setup, hold and the reset bound belong to the
 # edge at the input, clock-to-output to the edge at the output.
 proc record {key value worst} {
@@ -79,12 +89,12 @@ proc input_times {port} {
                 set launch [launch_time $end]
                 set slack [ps [$end slack]]
                 if {$delay eq "max" && [$end is_path_delay]} {
-                    record [list $name $clock bound $edge -] [expr {$launch + $slack}] min
+                    record [list $name $clock bound $edge - $::drive] [expr {$launch + $slack}] min
                 } elseif {$delay eq "max" && ([$end is_check] || [$end is_gated_clock])} {
                     set period [ps [[$end target_clk] period]]
-                    record [list $name $clock setup $edge -] [expr {$period - $launch - $slack}] max
+                    record [list $name $clock setup $edge - $::drive] [expr {$period - $launch - $slack}] max
                 } elseif {$delay eq "min" && ([$end is_check] || [$end is_gated_clock])} {
-                    record [list $name $clock hold $edge -] [expr {$launch - $slack}] max
+                    record [list $name $clock hold $edge - $::drive] [expr {$launch - $slack}] max
                 } else {
                     error "model accuracy: $name has a $delay path of a kind not compared, to [get_full_name [$end pin]]"
                 }
@@ -105,7 +115,7 @@ proc output_times {port load} {
                     if {![$end is_output_delay]} {
                         error "model accuracy: $name has a path of a kind not compared"
                     }
-                    record [list $name [get_name $clock] $check $edge $load] [ps [$end data_arrival_time]] $worst
+                    record [list $name [get_name $clock] $check $edge $load $::drive] [ps [$end data_arrival_time]] $worst
                 }
             }
         }
@@ -176,14 +186,17 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
         strict "wrapper" { link_design ${block}_model }
     }
 
-    # Functional constraints of the views, without the driving cell. Budgets
-    # count from the clock pin in both views because the model has no register
-    # that a reference pin could name. The derates stay, so they act on the
-    # block's cells and on the single-library model as on any cell at the top.
+    # Functional constraints of the views, without the driving cell, which is
+    # kept for the second pass. Budgets count from the clock pin in both views
+    # because the model has no register that a reference pin could name. The
+    # derates stay, so they act on the block's cells and on the single-library
+    # model as on any cell at the top.
     set source [open $view_dir/${block}_func.sdc]
     set lines {}
+    set drive_lines {}
     foreach line [split [read $source] \n] {
-        if {[regexp {^\s*(set_driving_cell|current_design)\s} $line]} continue
+        if {[regexp {^\s*set_driving_cell\s} $line]} { lappend drive_lines $line; continue }
+        if {[regexp {^\s*current_design\s} $line]} continue
         regsub {\s+-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line {} line
         lappend lines $line
     }
@@ -222,14 +235,24 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
     set inputs  [get_ports -quiet * -filter "direction == input"]
     set outputs [get_ports -quiet * -filter "direction == output"]
     if {![llength $inputs] || ![llength $outputs]} { error "model accuracy: the $view has no ports" }
-    foreach port $inputs {
-        if {[get_full_name $port] ni $clock_ports} { input_times $port }
+    if {[llength $drive_lines] != [llength $inputs]} {
+        error "model accuracy: the constraints drive [llength $drive_lines] of [llength $inputs] inputs"
     }
-    foreach load $loads {
-        set_load -pin_load $load $outputs
-        # A load set after the SPEF is read drops the output nets' wires
-        if {$view eq "block"} { read_spef $spef_file }
-        foreach port $outputs { output_times $port $load }
+    foreach ::drive $drives {
+        if {$::drive eq "cell"} {
+            set drive_file $view_dir/logs/accuracy_${step}_drive.sdc
+            publish $drive_file $drive_lines
+            strict "driving cells" { read_sdc $drive_file }
+        }
+        foreach port $inputs {
+            if {[get_full_name $port] ni $clock_ports} { input_times $port }
+        }
+        foreach load $loads {
+            set_load -pin_load $load $outputs
+            # A load set after the SPEF is read drops the output nets' wires
+            if {$view eq "block"} { read_spef $spef_file }
+            foreach port $outputs { output_times $port $load }
+        }
     }
 
     # Ports without a timed path are listed as such
@@ -237,10 +260,10 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
     set results {}
     foreach port [concat $inputs $outputs] {
         set name [get_full_name $port]
-        if {$name ni $timed && $name ni $clock_ports} { lappend results [list $name - none - - -] }
+        if {$name ni $timed && $name ni $clock_ports} { lappend results [list $name - none - - - -] }
     }
     dict for {key time} $::times { lappend results [concat $key [format %.3f $time]] }
-    lappend results [list "#" $step [llength $inputs] [llength $outputs] [expr {$view eq "model" ? $reading : "netlist and SPEF"}]]
+    lappend results [list "#" $step [llength $inputs] [llength $outputs] [expr {$view eq "model" ? $reading : "netlist and SPEF"}] - - -]
     publish $view_dir/logs/accuracy_$step.txt $results
 }
 
@@ -274,13 +297,13 @@ if {$step eq "report"} {
                     dict set readings $tag $view [lindex $line 4]
                     continue
                 }
-                if {[llength $line] != 6} { error "model accuracy: $file: cannot read '$line'" }
-                lassign $line port clock check edge load time
+                if {[llength $line] != 7} { error "model accuracy: $file: cannot read '$line'" }
+                lassign $line port clock check edge load drive time
                 if {$check eq "none"} { lappend untimed($tag,$view) $port; continue }
-                if {![dict exists $labels $check] || $edge ni {rise fall} || ![string is double -strict $time]} {
+                if {![dict exists $labels $check] || $edge ni {rise fall} || $drive ni $drives || ![string is double -strict $time]} {
                     error "model accuracy: $file: cannot read '$line'"
                 }
-                dict set times $tag $view [list $port $clock $check $edge $load] $time
+                dict set times $tag $view [list $port $clock $check $edge $load $drive] $time
             }
             close $source
             if {!$footer} { error "model accuracy: $file is incomplete" }
@@ -290,8 +313,9 @@ if {$step eq "report"} {
     set lines [list \
         "Liberty models against the block, views in $view_dir" \
         "Times at the pin in ps, from the clock edge at the clock's own pin" \
-        "Functional constraints with derates and uncertainty, no driving cell; clock-to-output at [join $loads { and }] fF" \
-        "Fails where a model is optimistic by more than $optimism_limit ps or pessimistic by more than $pessimism_limit ps" \
+        "Functional constraints with derates and uncertainty; clock-to-output at [join $loads { and }] fF" \
+        "Drive none: zero transition at every input and clock pin; drive cell: the constraints' driving cell on each" \
+        "Fails where a model is optimistic by more than $optimism_limit ps or pessimistic by more than $pessimism_limit ps, with drive [join $limited_drives { and }]" \
         ""]
     foreach tag $corners {
         lappend lines "[string toupper $tag]: model read as [dict get $readings $tag model]"
@@ -310,19 +334,21 @@ if {$step eq "report"} {
         }
         dict set untimed_ports $tag $block_untimed
         foreach key [lsort -unique [concat [dict keys $block_times] [dict keys $model_times]]] {
-            lassign $key port clock check edge load
-            set where "[string toupper $tag] $port $clock [dict get $labels $check] $edge[expr {$load eq "-" ? "" : " at $load fF"}]"
+            lassign $key port clock check edge load drive
+            set where "[string toupper $tag] $port $clock [dict get $labels $check] $edge[expr {$load eq "-" ? "" : " at $load fF"}], drive $drive"
             if {![dict exists $block_times $key]} { lappend failures "$where: the model has an arc the block has not"; continue }
             if {![dict exists $model_times $key]} { lappend failures "$where: the block has a path the model has not"; continue }
             set block_time [dict get $block_times $key]
             set model_time [dict get $model_times $key]
             set difference [expr {$model_time - $block_time}]
             set optimism [expr {[dict get $optimistic_sign $check] * $difference}]
-            lappend rows [format "%-4s %-18s %-8s %-23s %-5s %5s %9.1f %9.1f %+8.1f" \
-                [string toupper $tag] $port $clock [dict get $labels $check] $edge $load $block_time $model_time $difference]
-            dict lappend spread $tag,$check,$load $difference
-            dict lappend optimisms $tag,$check,$load $optimism
-            if {$optimism > $optimism_limit} {
+            lappend rows [format "%-4s %-18s %-8s %-23s %-5s %5s %-5s %9.1f %9.1f %+8.1f" \
+                [string toupper $tag] $port $clock [dict get $labels $check] $edge $load $drive $block_time $model_time $difference]
+            dict lappend spread $tag,$check,$load,$drive $difference
+            dict lappend optimisms $tag,$check,$load,$drive $optimism
+            if {$drive ni $limited_drives} {
+                # Reported only, in the summary
+            } elseif {$optimism > $optimism_limit} {
                 lappend failures [format "%s: optimistic by %.1f ps (block %.1f, model %.1f)" $where $optimism $block_time $model_time]
             } elseif {-$optimism > $pessimism_limit} {
                 lappend failures [format "%s: pessimistic by %.1f ps (block %.1f, model %.1f)" $where [expr {-$optimism}] $block_time $model_time]
@@ -331,15 +357,18 @@ if {$step eq "report"} {
     }
 
     lappend lines "Model - block, least to greatest, and the worst optimism (positive) or least pessimism (negative)" \
-        [format "%-4s %-24s %5s %7s %-18s %9s" Corner Check Load Checks "Model - block" Optimism]
-    foreach tag $corners {
-        foreach check {setup hold bound late early} {
-            foreach load [concat - $loads] {
-                if {![dict exists $spread $tag,$check,$load]} continue
-                set values [dict get $spread $tag,$check,$load]
-                lappend lines [format "%-6s %-24s %5s %7d %-18s %+9.1f" [string toupper $tag] [dict get $labels $check] $load \
-                    [llength $values] [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] \
-                    [tcl::mathfunc::max {*}[dict get $optimisms $tag,$check,$load]]]
+        [format "%-6s %-24s %5s %-5s %7s %-18s %9s" Corner Check Load Drive Checks "Model - block" Optimism]
+    foreach drive $drives {
+        foreach tag $corners {
+            foreach check {setup hold bound late early} {
+                foreach load [concat - $loads] {
+                    if {![dict exists $spread $tag,$check,$load,$drive]} continue
+                    set values [dict get $spread $tag,$check,$load,$drive]
+                    lappend lines [format "%-6s %-24s %5s %-5s %7d %-18s %+9.1f" [string toupper $tag] [dict get $labels $check] \
+                        $load $drive [llength $values] \
+                        [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] \
+                        [tcl::mathfunc::max {*}[dict get $optimisms $tag,$check,$load,$drive]]]
+                }
             }
         }
     }
@@ -349,7 +378,7 @@ if {$step eq "report"} {
         lappend lines "[string toupper $tag] ports without a timed path ([llength $ports]): [join $ports { }]"
     }
     lappend lines "" "[llength $failures] failures" {*}$failures "" \
-        [format "%-4s %-18s %-8s %-23s %-5s %5s %9s %9s %8s" Corner Port Clock Check Edge Load Block Model "Model-block"] \
+        [format "%-4s %-18s %-8s %-23s %-5s %5s %-5s %9s %9s %8s" Corner Port Clock Check Edge Load Drive Block Model "Model-block"] \
         {*}$rows
     publish $view_dir/model_accuracy.txt $lines
 
