@@ -9,14 +9,15 @@ flat on ASAP7 as one block with 24 SRAM macros and runs its core at 850 MHz. Its
 and resets are specified in the orc_cache interface document, and its internal organization in the orc_cache plan.
 
 Every figure below names the run it comes from. Run signoff-5 is recorded in "Sign-off run 5: the release run
-of the frozen block and the kit update", and its Liberty models were built from its databases by the view
-targets of section 11. Run signoff-6, recorded in "Sign-off run 6: both databases from one make signoff",
+of the frozen block and the kit update". Run signoff-6, recorded in "Sign-off run 6: both databases from one make signoff",
 rebuilt both databases byte for byte from an empty build folder and signed them off, so every figure of run
 signoff-5 holds for it. Run signoff-7, recorded in "Sign-off run 7: both databases again on a replaced machine,
 and the release runs", rebuilt them once more on a replaced machine, byte for byte, and gave the release runs. Pin and supply geometry were read
 from the database of run signoff-1, the first full run on the routed block; the floorplan, pin and grid scripts
 that place them have changed only in comments since, and the ECO's sign-off holds ports, pins, outline and the
-M8 and M9 layers of the frozen database.
+M8 and M9 layers of the frozen database. The views and Liberty models of section 11 are those of release 1.0.1,
+built by run handoff-2 (``make handoff`` on a copy of run signoff-7's build), recorded in "Liberty model 1: why
+the release 1.0 models were optimistic, and models measured from the block".
 
 2 Outline and pins
 ------------------
@@ -133,19 +134,19 @@ Clock        Pin          Functional mode       Scan shift mode     Uncertainty
 
 The block's own trees put its registers at the latencies in the table below. The mean arrival is the sign-off
 figure of run signoff-5 (frozen block), over the port registers of each clock. The model range runs from the
-least minimum to the greatest maximum clock-tree path of the Liberty model at its clock pin, over the model's
-input slew table (views of run signoff-5). The port budgets of section 6 count from the mean arrival, so the
-top's registers on port paths balance against it.
+least early to the greatest late clock-tree path of the Liberty models at the clock pin, over both clock edges,
+with the block's derates in (views of run handoff-2). The port budgets of section 6 count from the mean arrival,
+so the top's registers on port paths balance against it.
 
 ===========  ======  =================  ==================  ==================
 Clock        Corner  Mean arrival       Model range         Pin capacitance
 ===========  ======  =================  ==================  ==================
-``clk``      SS      374.2 ps           258.0 to 450.3 ps   14.9 fF
-``clk``      TT      284.4 ps           200.4 to 358.5 ps   15.3 fF
-``clk``      FF      234.3 ps           167.8 to 304.7 ps   15.8 fF
-``apb_clk``  SS      123.5 ps           101.8 to 125.5 ps   5.7 fF
-``apb_clk``  TT      91.6 ps            77.5 to 88.9 ps     6.0 fF
-``apb_clk``  FF      73.7 ps            63.5 to 70.8 ps     6.6 fF
+``clk``      SS      374.2 ps           245.1 to 472.8 ps   14.9 fF
+``clk``      TT      284.4 ps           190.4 to 376.4 ps   15.3 fF
+``clk``      FF      234.3 ps           159.4 to 319.9 ps   15.8 fF
+``apb_clk``  SS      123.5 ps           96.7 to 131.7 ps    5.7 fF
+``apb_clk``  TT      91.6 ps            73.6 to 93.4 ps     6.0 fF
+``apb_clk``  FF      73.7 ps            60.3 to 74.4 ps     6.6 fF
 ===========  ======  =================  ==================  ==================
 
 5 Resets
@@ -253,12 +254,15 @@ ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS 
 ~~~~~~~~~~~~~
 
 The views are built by make from a routed database, with the targets listed below. Each step runs in an OpenROAD
-session of its own and logs to ``logs/`` beside the views with its runtime. A step that fails stops make and
-leaves no view behind.
+or OpenSTA session of its own and logs to ``logs/`` beside the views with its runtime. A step that fails stops make
+and leaves no view behind.
 
 ==================================================  ==============================================================
 Target                                              Builds
 ==================================================  ==============================================================
+``make handoff``                                    Both sets below, then the accuracy of both databases' Liberty
+                                                    models (section 11.2), in one command; stops at the first
+                                                    failure
 ``make views``                                      Both sets below, the frozen block first
 ``make views-frozen``                               Views of ``build/orc_cache/6_final.odb`` in
                                                     ``build/orc_cache/views/``, extracted with the kit's rules.
@@ -281,133 +285,179 @@ File                                   Contents
 ``orc_cache.v``                        Netlist without taps, fill and decap
 ``orc_cache_physical.v``               Netlist with taps, fill, decap and supply pins, for LVS at the top
 ``orc_cache_ss.spef`` and so on        Extracted parasitics at SS, TT and FF
-``orc_cache_ss.lib`` and so on         Liberty timing model in functional mode at SS (0.63 V, 100 C), TT (0.70 V,
-                                       25 C) and FF (0.77 V, 0 C)
+``orc_cache_ss_min.lib``,              Liberty timing models in functional mode at SS (0.63 V, 100 C), TT
+``orc_cache_ss_max.lib`` and so on     (0.70 V, 25 C) and FF (0.77 V, 0 C): for each corner a min library
+                                       (early clock-to-output) and a max library (late), read as a pair
 ``orc_cache_func.sdc``,                Constraints of each mode as read by the block's own timing and written
 ``orc_cache_shift.sdc``                back by ``write_sdc``
 =====================================  ==========================================================================
 
 The ECO views read the installed cell Liberty. The kit update only removes the banned cells from it, so the cells
-that the ECO database holds are timed alike.
-
-Each Liberty model is written in a session that holds its corner alone, because with several corners loaded the
-fast model takes the slow corner's clock-to-output. Its constraints are the functional ones without
-``set_driving_cell``, since the model would count the clock port's driver into every arc. In a trial on the
-database of run signoff-1 at SS, the driver raised the clock-tree path from 399.8 to 426.1 ps and the
-clock-to-output of ``desc_valid`` by 29.7 ps. The kit has one extraction model, so the three SPEF files carry the
+that the ECO database holds are timed alike. The kit has one extraction model, so the three SPEF files carry the
 same parasitics. The mode SDCs take the port budgets' reference register with all three corners loaded, and they
 name that register's clock pin, so they serve timing of the block alone or flat, never a top that reads the
-Liberty model.
+Liberty models.
 
-The run times of each step for the frozen database of run signoff-5 are given below, from ``make views-frozen
-THREADS=1`` in that run's clone (one make job, OpenROAD at one thread a session) while the ECO's detailed route
-and the frozen block's sign-off held the other cores. The whole set took 520 s. It did not build the database
-again, although the flow had run at 6 threads. The ECO database's views are listed in section 10.
+Each corner's pair of models comes from one OpenSTA session on the view files (``flow/timing_model.tcl``),
+because with several corners loaded the fast model takes the slow corner's clock-to-output. ``write_timing_model``
+gives the pins and arcs, and every value is then replaced by the block's own time at the pin, measured on its
+netlist and SPEF under the functional SDC of the views with its derates, without ``set_driving_cell`` (whose clock
+port driver would count into every arc), with each input arriving at its clock's edge at the pin and without clock
+uncertainty, which the top adds to the model's checks:
 
-=========================  =============
-Step                       Time
-=========================  =============
-GDS copy                   0 s
-Abstract LEF               10 s
-Netlists                   4 s
-SPEF, each corner          27 to 33 s
-Liberty, each corner       53 to 67 s
-SDC, functional mode       134 s
-SDC, scan shift mode       110 s
-=========================  =============
+- Setup and hold of each input edge: the margin that the data needs before and after the clock's edge at the
+  clock pin, at 0, 20, 60 and 180 ps of transition at the data pin and at the clock pin.
+- The reset pins: for each clock, the arrival at its synchronizer plus the register's setup, so that the top's
+  bound, which ignores clock latency as the block's does, reads the block's own.
+- Clock-to-output and output transition of each output edge at the same four transitions at the clock pin and
+  twelve loads from 2.88 to 184.32 fF, early in the min library and late in the max library. Each load is the
+  load outside the block, so the output pins carry no capacitance.
+- The clock-tree path of each clock: the least early and the greatest late arrival at its register clock pins,
+  at a zero transition at the clock pin.
 
-11.2 Accuracy of the Liberty models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The derates are in every value, so the top applies none to the block. The model's area is the block's outline.
 
-Each Liberty model is read back in OpenSTA, instantiated in a wrapper that has the netlist's ports, and timed
-with the functional constraints of its views, without ``set_driving_cell`` and with every budget counted from the
-clock pin. The block's netlist is timed with the same constraints and the SPEF of the same corner. Both keep the
-derates and the clock uncertainty, so the derates act on the model's delay arcs as they would on any cell at the
-top. Every corner is timed in a session of its own.
+Release 1.0 wrote one library a corner as ``write_timing_model`` gives it; section 11.2 gives what that cost, and
+the record "Liberty model 1: why the release 1.0 models were optimistic, and models measured from the block" the
+causes. The form above follows from them. A min and a max library, because no single table serves both ends: at
+SS ``post_ready`` leaves 483.6 ps after the edge at the earliest and 628.5 ps at the latest, from different
+registers, and a top derates one table by 5% either way. The derates folded into the values, because a Liberty
+setup or hold arc takes no cell-delay derate at the top, and its data and clock parts would need opposite ones.
+Measured values rather than a margin on ``write_timing_model``'s, because its load sweep loses the output wire
+(39 ps at 46 fF on ``post_ready``), its output pins count the block's own wire a second time, and its reset arcs
+credit the clock latency that the reset bound ignores; each would have needed a margin of its own, measured all
+the same. Four transitions at the pins, because a top's edges are not ideal: with the SDC's driving cell on every
+pin, models measured at a zero transition alone read up to 8.5 ps optimistic at SS.
 
-Each check is then turned into a time at the pin. The setup and hold times of an input are the margins that the
-data needs before and after the clock edge at its clock pin. Clock-to-output runs from that edge to the output at
-10 fF, late and early. The bound of a reset is the latest arrival at its pin that still meets the 1,176 ps limit.
+The run times of each step are given below, from run handoff-2, ``make handoff -j6 THREADS=2`` in a clean clone
+of the commit of release 1.0.1 with a copy of run signoff-7's build folder; nothing else ran on the machine. The
+whole command took 27 min 26 s. It built no database.
 
-``make model-accuracy`` compares the frozen database's views, and ``make model-accuracy-eco`` the ECO database's
-(``make model-accuracy-files VIEW_DB=...`` serves any other set). The targets read only the view files of
-section 11.1 and the kit's Liberty, and never build a view. They stop when a file is missing or when a port has
-no path of the kind measured, and otherwise write ``model_accuracy.txt`` beside the views with every port at
-every corner. The ports compared are listed below. Tied and unused ports (``desc_data[127:126]``,
-``hdr_data[95:77]``, ``ctx_in_data[127:126]`` and ``apb_pprot``) have no path and are left out.
+=============================  ==============  ==============
+Step                           Frozen          ECO
+=============================  ==============  ==============
+GDS copy                       0 s             0 s
+Abstract LEF                   7 s             5 s
+Netlists                       2 s             2 s
+SPEF, each corner              26 s            16 s
+Liberty, each corner           376 to 378 s    355 to 360 s
+SDC, functional mode           113 s           85 s
+SDC, scan shift mode           101 s           74 s
+Accuracy, block, each corner   314 to 322 s    334 to 341 s
+Accuracy, model, each corner   17 to 20 s      14 to 15 s
+Accuracy report                1 s             2 s
+=============================  ==============  ==============
 
-=========  ===========  ====================================================================
-Direction  Clock        Ports
-=========  ===========  ====================================================================
-Input      ``clk``      ``hdr_valid``, ``hdr_data[0]``, ``post_valid``, ``post_data[0]``,
-                        ``post_data[100]``, ``ctx_out_ready``, ``ctx_in_valid``,
-                        ``ctx_in_data[0]``
-Input      ``apb_clk``  ``apb_psel``, ``apb_pwdata[31]``
-Output     ``clk``      ``desc_valid``, ``desc_data[0]``, ``desc_data[125]``, ``post_ready``,
-                        ``ctx_out_valid``, ``ctx_out_data[5]``, ``ctx_in_ready``
-Output     ``apb_clk``  ``apb_prdata[0]``, ``apb_pready``
-Reset                   ``rst_n``, ``apb_rst_n``
-=========  ===========  ====================================================================
+11.2 Reading the models, and their accuracy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``make model-accuracy THREADS=1`` on the frozen block's views of run signoff-5
-(section 11.1), run in a separate clone whose build folder linked those view files. The comparison took about
-140 s at one thread, 33 to 34 s for each session on the block and 11 to 14 s for each on a model. The table
-below gives four inputs and four outputs at SS, in ps. Run signoff-7 built the views again from the same
-databases and ``make model-accuracy`` and ``make model-accuracy-eco`` gave the same rows and ranges.
+A top level reads each corner's pair as min and max libraries and applies no derate to the block, because the
+block's derates are in the values. In OpenSTA, at SS:
 
-=====================  ======================  ==========  ==========  ===============
-Port                   Time at the pin         Block       Model       Model - block
-=====================  ======================  ==========  ==========  ===============
-``hdr_valid``          Setup                   31.1        15.3        -15.8
-``hdr_valid``          Hold                    274.4       251.7       -22.7
-``post_data[100]``     Setup                   -50.7       -78.9       -28.2
-``post_data[100]``     Hold                    207.5       179.4       -28.1
-``ctx_out_ready``      Setup                   53.0        30.0        -23.0
-``ctx_out_ready``      Hold                    270.8       248.4       -22.4
-``apb_psel``           Setup                   359.4       335.2       -24.2
-``apb_psel``           Hold                    21.6        11.4        -10.2
-``desc_valid``         Clock-to-output, late   652.7       668.7       +16.0
-``desc_valid``         Clock-to-output, early  557.8       585.1       +27.3
-``post_ready``         Clock-to-output, late   628.5       640.1       +11.6
-``post_ready``         Clock-to-output, early  483.6       570.7       +87.1
-``ctx_out_data[5]``    Clock-to-output, late   552.9       568.9       +16.0
-``ctx_out_data[5]``    Clock-to-output, early  470.4       509.8       +39.4
-``apb_prdata[0]``      Clock-to-output, late   235.9       252.0       +16.1
-``apb_prdata[0]``      Clock-to-output, early  203.6       226.1       +22.5
-=====================  ======================  ==========  ==========  ===============
+::
 
-Over the ten inputs and nine outputs the differences (model minus block, in ps) of the frozen block fall in the
-ranges below.
+   read_liberty -max orc_cache_ss_max.lib
+   read_liberty -min orc_cache_ss_min.lib
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells {orc_cache_ss_max/orc_cache orc_cache_ss_min/orc_cache}]
+   set_timing_derate -cell_delay -late  1.0 [get_lib_cells {orc_cache_ss_max/orc_cache orc_cache_ss_min/orc_cache}]
 
-======  ===============  ===============  =====================  =====================
-Corner  Input setup      Input hold       Late clock-to-output   Early clock-to-output
-======  ===============  ===============  =====================  =====================
-SS      -28.2 to -10.6   -28.1 to -10.2   +11.6 to +16.8         +22.5 to +87.1
-TT      -20.3 to -7.4    -20.9 to -7.5    +8.1 to +10.9          +16.2 to +61.6
-FF      -16.3 to -5.6    -16.4 to -5.9    +6.2 to +8.0           +11.8 to +46.9
-======  ===============  ===============  =====================  =====================
+``define_scene`` with ``-liberty_min`` and ``-liberty_max`` serves as well. With the models the top times under its
+own SDC: its clocks with their uncertainty, which acts on the model's setup and hold checks since these hold none
+of the block's; its derates, which act on its own cells and wires and not on the block; and the block's reset
+bounds, ``set_max_delay 1176 -ignore_clock_latency`` from ``rst_n`` and ``apb_rst_n`` with no hold check. The
+views' mode SDCs name the block's internal registers and serve flat timing only. A top that reads only the max library takes the late
+clock-to-output for early too, which is optimistic for hold at its receiving registers; one that reads a model
+with its usual derate counts the block's derates twice.
 
-The ECO block's views, from the database of section 10 that signed off on run signoff-5's build, were compared
-in the same way with ``make model-accuracy-eco THREADS=1``. Their differences fall in the ranges below.
+``make model-accuracy`` compares the frozen database's models, and ``make model-accuracy-eco`` the ECO database's
+(``make model-accuracy-files VIEW_DIR=...`` serves any set of views, release 1.0's too, which it reads as one
+library derated like any cell). The targets read only the view files and the kit's Liberty, and never build a
+view. Each model pair is read back in OpenSTA, instantiated in a wrapper with the netlist's ports, and timed with
+the top's reading above. The views' functional SDC stands in for the top's, with the reference pins taken out so
+that every budget counts from the clock pin, its clocks, uncertainty and derates kept, and 10 fF on every output.
+The block's netlist is timed with the same SDC and the SPEF of the same corner. Every corner is timed in a session
+of its own.
 
-======  ===============  ===============  =====================  =====================
-Corner  Input setup      Input hold       Late clock-to-output   Early clock-to-output
-======  ===============  ===============  =====================  =====================
-SS      -28.3 to -10.7   -28.1 to -10.3   +11.1 to +16.9         +22.4 to +92.5
-TT      -20.2 to -7.4    -20.8 to -7.6    +7.9 to +10.9          +16.0 to +64.9
-FF      -17.1 to -5.6    -16.3 to -5.9    +5.9 to +8.0           +11.8 to +49.5
-======  ===============  ===============  =====================  =====================
+Every port is compared, each edge apart: setup and hold of every input, the bound of each reset to each clock,
+and early and late clock-to-output of every output at 10 fF, the constraints' load, and at 40 fF, between the
+models' load points. That is 4,124 times a corner, each taken twice: with a zero transition at every input and
+clock pin (drive none), and with the SDC's own driving cell, ``BUFx4_ASAP7_75t_L``, on each (drive cell), whose
+edges fall between the models' transition points. The 27 ports without a timed path must be the same in block
+and model: ``scan_en``, held at 0 in functional mode, and the tied or unused ``apb_pprot[2:0]``,
+``ctx_in_data[127:126]``, ``desc_data[127:126]`` and ``hdr_data[95:77]``. A time is optimistic where the model
+asks less setup or hold, lets a reset arrive later, or gives a shorter late or a longer early clock-to-output.
+The targets fail when any time is optimistic by more than 2 ps or pessimistic by more than 30 ps, and print the
+corner, port, clock, check, edge and figure of each; a missing file, a path or arc in one view and not in the
+other, an unread line or a warning while reading stops them too. They write every time to
+``model_accuracy.txt`` beside the views. ``make model-paths PORTS=... CORNER=...`` writes the path reports of
+chosen ports in block and model side by side.
 
-The model asks less setup and less hold than the block at every input, by 6 to 28 ps, so its input checks are
-optimistic. Its late clock-to-output is 6 to 17 ps later than the block's, which is pessimistic for setup at the
-top. Each output has one delay table for each transition and no early table, so the block's shortest paths are
-lost. The early clock-to-output is therefore up to 92 ps later than the block's (``post_ready`` at SS in the
-ECO block), which is optimistic for hold at the top. A top that does not derate the model sees its late
-clock-to-output without the 5%, and then earlier than the block's (636.9 against 652.7 ps on ``desc_valid`` at
-SS). The bounds of the resets are optimistic as well, since each model lets ``rst_n`` and ``apb_rst_n`` arrive
-104 to 105 ps later than the block at SS, 79 to 80 ps at TT and 65 to 66 ps at FF, in both databases.
+The ranges below, model minus block in ps, come from run handoff-2. Both databases pass.
 
-Only the ports listed above were compared, in functional mode, with no input slew and 10 fF on every output.
-The other bits of each bus, the scan ports, scan shift mode and other slews and loads were not. The models
-therefore serve floorplanning and the top's early timing, with the ranges above as margins. Timing across the
-block's boundary is signed off flat, with the block's netlist and SPEF.
+========  ======================  =================  =================  =================
+Database  Check                   SS                 TT                 FF
+========  ======================  =================  =================  =================
+frozen    Input setup             -0.0 to +0.0       -0.0 to +0.0       -0.0 to +0.0
+frozen    Input hold              -0.0 to +0.0       -0.0 to +0.0       -0.0 to +0.0
+frozen    Reset bound             -0.0 to +0.0       +0.0 to +0.0       +0.0 to +0.0
+frozen    Late, 10 fF             -0.1 to +0.1       -0.1 to +0.1       -0.1 to +0.0
+frozen    Late, 40 fF             -0.8 to +1.4       -0.8 to +1.4       -0.8 to +1.4
+frozen    Early, 10 fF            -0.1 to +0.1       -0.1 to +0.1       -0.1 to +0.0
+frozen    Early, 40 fF            -0.7 to +1.2       -0.8 to +1.2       -0.7 to +1.2
+ECO       Input setup             -0.0 to +0.0       -0.0 to +0.0       -0.0 to +0.0
+ECO       Input hold              -0.0 to +0.0       -0.0 to +0.0       -0.0 to +0.0
+ECO       Reset bound             +0.0 to +0.0       -0.0 to +0.0       +0.0 to +0.0
+ECO       Late, 10 fF             -0.1 to +0.1       -0.1 to +0.1       -0.1 to +0.0
+ECO       Late, 40 fF             -0.8 to +1.3       -0.9 to +1.3       -0.8 to +1.3
+ECO       Early, 10 fF            -0.1 to +0.0       -0.1 to +0.0       -0.1 to +0.0
+ECO       Early, 40 fF            -0.8 to +1.2       -0.8 to +1.2       -0.7 to +1.2
+========  ======================  =================  =================  =================
+
+With drive cell the check reports, and holds to no limit, the worst optimism below (ps; a negative figure is the
+least pessimism).
+
+========  ======================  ========  ========  ========
+Database  Check                   SS        TT        FF
+========  ======================  ========  ========  ========
+frozen    Input setup             +5.6      +4.8      +4.5
+frozen    Input hold              +0.8      +0.3      +0.3
+frozen    Reset bound             -0.1      -0.0      +0.1
+frozen    Late, 10 fF             -0.1      -0.2      -0.1
+frozen    Late, 40 fF             +0.6      +0.5      +0.7
+frozen    Early, 10 fF            +5.7      +4.8      +4.5
+frozen    Early, 40 fF            +6.8      +5.7      +4.7
+ECO       Input setup             +5.9      +4.9      +4.6
+ECO       Input hold              +1.9      +0.9      +0.3
+ECO       Reset bound             -0.1      +0.0      +0.1
+ECO       Late, 10 fF             -0.0      -0.2      -0.1
+ECO       Late, 40 fF             -0.1      -0.3      +0.0
+ECO       Early, 10 fF            +5.9      +4.9      +4.6
+ECO       Early, 40 fF            +6.9      +5.8      +4.9
+========  ======================  ========  ========  ========
+
+What stays with a driver is the driver's delay into the model's clock pin, a lumped 14.9 fF at ``clk``, where in
+the block it drives the RC wire from the pin to the first clock buffers. At SS under the driving cell the block's
+early clock path reaches ``delaybuf_33_clk/A``, next to the pin, 16.7 ps after the driver's input edge and the
+model's clock pin 21.0 ps after it; the late path reaches ``clkbuf_0_clk/A`` at 27.5 ps, against the model's 21.0
+ps plus the 9.7 ps of wire that its arcs hold. The model's clock thus arrives 3 to 4 ps late, which is optimistic
+for setup at the block's inputs and for the early clock-to-output that hold at the top's registers reads. A top
+that times with the models before the flat sign-off should keep 7 ps of margin there. How the difference
+changes with other drivers was not measured.
+
+Run check-1.0 of the record above compared the release 1.0 models in the same way. They failed with 8,830 times
+out of limits in the frozen block and 8,828 in the ECO block: input checks up to 35.8 ps optimistic, early
+clock-to-output up to 101.2 ps, late clock-to-output at 40 fF up to 42.9 ps and reset bounds up to 348.5 ps.
+
+The models leave out the following.
+
+- Scan shift mode. The models hold functional mode only; the shift mode SDC is a view for flat timing.
+- The RC wire between each pin and the block's first cells: the pins are lumped capacitances, so a driver's
+  delay into them is not that into the block (above).
+- Transitions at the pins above 180 ps and loads outside 2.88 to 184.32 fF, which are extrapolated. The
+  clock-tree paths hold a zero transition at the clock pin.
+- Every path inside the block, the crossings between its clocks among them, and crosstalk, which neither the
+  block's timing nor the models hold.
+- The figures that rest on the SRAM macros' typical view (section 8) are estimates in the models as in the block.
+
+Timing across the block's boundary is signed off flat, with the block's netlist and SPEF; the models serve
+floorplanning and the top's timing before that.

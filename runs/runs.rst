@@ -300,6 +300,7 @@ route_time_2.rst       Router violations mapped; rail stacks halved on a copy; I
 signoff_6.rst          Both databases signed off from one make signoff
 route_time_3.rst       Flop arrays spread by a lower placement density; detailed-route trial
 signoff_7.rst          Both databases rebuilt on a replaced machine; release runs of both
+liberty_model_1.rst    Release 1.0 models' optimism traced; models measured from the block (release 1.0.1)
 eco_1.rst              Kit update ECO, changed nets routed among held wires
 eco_2.rst              Kit update ECO with a full route, signed off on a trial configuration
 route_4.rst            Detailed route trial on a sparser supply grid

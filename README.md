@@ -18,14 +18,27 @@ Headers enter west and descriptors leave east. The twelve 256x128 macros form th
 range banks west and landing banks east, with the tag banks at the west edge and the count banks along the north
 edge. The line manager's flop arrays sit in the north-west.
 
+## Releases
+
+| Release | Commit | What it is |
+|---|---|---|
+| 1.0 | `d68b224` | The flow inputs that run signoff-7 built: both databases signed off (`SIGNOFF PASS` in `make signoff` and in the release runs), hand-off views with one Liberty model a corner |
+| 1.0.1 | `4034d8b` | View scripts only. Each corner gets a min and a max Liberty model measured from the block's own timing, with the derates in, at four transitions on the pins and twelve loads; `make model-accuracy` compares every port and edge and fails beyond 2 ps optimistic or 30 ps pessimistic; `make handoff` builds the views and checks the models of both databases. No stage that builds a database changed: both databases are those of 1.0, byte for byte, and `runs/signoff.csv` is unchanged |
+
+This file describes release 1.0.1. The views are build products and none is committed: `make handoff` builds
+them from the signed-off databases.
+
 ## Status
 
 Every figure in this file comes from run signoff-7 unless it names another: a clean clone of commit `d68b224`
 taken through `make signoff THREADS=6 ROUTE_THREADS=10 SIGNOFF_JOBS=5` from an empty build folder, with nothing
-done by hand, in 4 hours 17 minutes, then `make release` on its build (`runs/signoff_7.rst`). The commits after
-`d68b224` change only records and documents, which no stage of the flow or the ECO reads. At a pinned thread
-count the flow repeats exactly: run signoff-7, on a replaced machine, rebuilt every database of runs signoff-5
-and signoff-6 byte for byte, so the stage figures of `runs/signoff_5.rst` hold for it.
+done by hand, in 4 hours 17 minutes, then `make release` on its build (`runs/signoff_7.rst`). The figures of the
+Liberty models come from run handoff-2: `make handoff -j6 THREADS=2` in a clean clone of commit `4034d8b` with a
+copy of run signoff-7's build folder, in 27 minutes (`runs/liberty_model_1.rst`). No commit after `d68b224`
+changes a stage of the flow or the ECO: `45586f7` and `4034d8b` change the view scripts, and the others records
+and documents. At a pinned thread count the flow repeats exactly: run signoff-7, on a replaced machine, rebuilt
+every database of runs signoff-5 and signoff-6 byte for byte, so the stage figures of `runs/signoff_5.rst` hold
+for it.
 
 The frozen block is **signed off**. Within `make signoff`, `signoff run --record` of `signoff/orc_cache.toml`
 gave `SIGNOFF PASS orc_cache: 28 passed`, and every own check passed: floorplan and scan targets, SLVT share,
@@ -65,6 +78,7 @@ failing test, written in its commit message. None has been made.
 | Banned cells (kit update) | none | 1,757 (n/a) | 0 | `make check-eco` |
 | Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | run records |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | `make own-checks` |
+| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
 | Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | `signoff run`, power |
 | Bench | every run passes | 16 of 16 items | same RTL | `signoff run`, bench |
 | Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | `signoff run`, coverage |
@@ -93,9 +107,13 @@ with the kit update's rules.
 - After the kit update the range compare keeps 57.0 ps, the landing select 51.4 ps and the 64-bit add 30.1 ps on
   extracted wires. All stay positive, as the plan asks, but the add and the landing select lost about 80 and
   65 ps between the ECO's repair and its route (`runs/signoff_5.rst`, section 5).
-- The hand-off views were built for both databases of run signoff-7 (`make views-frozen`, 367 s, and `make
-  views-eco`, 499 s, at one thread a session); none is committed. The Liberty models read up to 28 ps optimistic on input checks and 87 ps (ECO 93 ps) on early
-  clock-to-output at SS against the block's own timing (`make model-accuracy`, integration notes, section 11.2).
+- With the constraints' driving cell (`BUFx4_ASAP7_75t_L`) on every input and clock pin, the Liberty models read
+  up to 6.9 ps optimistic at SS against the block, on input setup and early clock-to-output. The driver's delay
+  into the model's clock pin is that into a lumped capacitance, while in the block it drives the RC wire to the
+  first clock buffers, so the model's clock arrives 3 to 4 ps late. The check holds the zero-transition reading
+  to its limits and reports this one beside it; the integration notes (section 11.2) give a top 7 ps of margin
+  for it, and boundary timing flat, with the netlist and SPEF, has no such error. The models hold functional mode
+  only.
 - The line manager's flop arrays sit in the north-west, not in the south band the plan names, with no fence.
 - Mutants: 29 of 30 are caught (`runs/mutants_2.rst`). The one left, the allocator's CAPTURE term stuck at 1,
   is proved by `make mutant-proofs` to change no port, but the sign-off command still lists it.
@@ -125,8 +143,10 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make model` | Both Murphi protocol models (outside CI) |
 | `make mutant-proofs` | Port-equivalence proof of the surviving mutant |
 | `make routed-picture` | The routed block drawn from its GDS |
+| `make handoff` | On a signed-off build: the views of both databases, then the accuracy of both databases' Liberty models; builds no database (27 minutes at `-j6 THREADS=2`) |
 | `make views` | Hand-off views of the frozen and the ECO database; never builds a database, so any thread count serves |
-| `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at each corner (`model-accuracy-eco` for the ECO) |
+| `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at every port, edge and corner; fails beyond 2 ps optimistic or 30 ps pessimistic (`model-accuracy-eco` for the ECO) |
+| `make model-paths` | Path reports of chosen ports (`PORTS`, `CORNER`) in the block and in its model, side by side |
 | `make kit-update` | The kit update's Liberty, placement RC and extraction rules under `build/kit_update/` |
 | `make check-kit` | The kit update's files against the installed kit |
 | `make check-eco` | An ECO database against the frozen one: no banned cell, macros and supply wiring unchanged |
