@@ -33,6 +33,7 @@ all: flow
 -include tb/proofs.mk
 -include eco/kit.mk
 -include eco/eco.mk
+-include eco/eco2/eco2.mk
 -include flow/views.mk
 
 # ------------------------------------------------------------------------------
@@ -244,14 +245,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	wait $$frozen || status=1; \
+	$(MAKE) --no-print-directory eco2 & functional=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$functional || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 # The release bars of the sign-off command on both configurations, each into
 # a folder of its own. Each needs the record of its configuration's last
 # signoff run --record (make signoff), and reads the built databases as they
 # are: it builds nothing.
-release: release-frozen release-eco
+release: release-frozen release-eco release-eco2
 
 release-frozen:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

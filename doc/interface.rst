@@ -135,8 +135,15 @@ The outcome of a header is decided as follows, in this order.
    lowest slot wins.
 2. If a read matches, ``hit`` is 1. The PSN offset ``d = (psn - first_psn) mod 2^24`` gives the byte offset
    ``d * MTU``, and ``addr`` is the read's landing address plus the byte offset, in 64 bits.
-3. If no live read matches but a read of this queue pair that completed within the last 8 cycles does,
-   ``duplicate`` is 1. Otherwise ``miss`` is 1.
+3. If no live read matches but a read of this queue pair that completed or was released within the last 8
+   cycles does, ``duplicate`` is 1. Otherwise ``miss`` is 1. Only a read of the header's own queue pair counts.
+   When a line is refilled for another queue pair, a header of the evicted queue pair that is on the port
+   before the cycle of the refill beat on ``ctx_in_data`` is served as if the line still held it, and from that
+   cycle on it gets ``miss``. A header of the new queue pair never gets ``duplicate`` from a read of the evicted
+   one, whose held slots stay held for allocation until their 8 cycles end. This rule holds from release 1.1
+   on. The release 1.0 databases (the frozen block and the kit update) give ``duplicate`` to a header of the
+   new queue pair whose PSN lies inside such a held read's range, which needs a release (section 4.2) and a
+   refill with no wait on the context link.
 4. ``error`` is 1 when ``syndrome`` is not 0, and also when ``hit`` is 1 and the queue pair's context word has its
    error bit set.
 5. For a hit without error, ``overrun`` is 1 when ``d * MTU + bytes > length`` or ``count + bytes > length``,
@@ -225,7 +232,7 @@ A header of a released read is served as follows.
 * A header on the port after the ``RELEASE`` write has completed gets ``miss``, or a hit on a read posted later
   whose range holds its PSN.
 * A header in between gets its normal outcome (which can be ``complete``), ``duplicate`` while the released slot
-  is held, or ``miss``. Which one it gets is free.
+  is held and the line still holds the queue pair, or ``miss``. Which one it gets is free.
 
 5 Requests that meet
 --------------------
@@ -266,12 +273,20 @@ Release and a post waiting for a slot of the queue     The post is served after 
 pair, or for a victim in its set                       ends. The freed slots and line are chosen by the
                                                        usual rules of section 4.1.
 Release and a header of a released read                As section 4.2 gives.
+Header of a line refilled while a slot of the evicted  ``miss``, for a header of the new queue pair inside
+queue pair is held after a release                     the held read's range and for a header of the evicted
+                                                       queue pair from the cycle of the refill beat on. The
+                                                       held slot is not allocated until its hold ends. A read
+                                                       of the new queue pair that completes later gives
+                                                       ``duplicate`` as usual. Release 1.0 gives ``duplicate``
+                                                       to the first case (section 3.3).
 Release and a header that completes a released read    The read completes and its descriptor has
 in the pipeline                                        ``complete``. The slot is free 8 cycles after the
                                                        later of the completion and the release.
 Release of a QPN whose line is being written back or   Nothing is released, because such a line holds no
 refilled                                               live read. ``RELEASE`` reads found as 0 or 1 (order
-                                                       free) and 0 slots released.
+                                                       free) and 0 slots released, or 1 slot when the line's
+                                                       last read completed at the release's tag read.
 Release of a QPN that is not in the cache              Nothing changes. ``RELEASE`` reads found 0 and 0
                                                        slots released.
 Release while ``CONTROL.enable`` is 0                  Served as when enabled.

@@ -362,3 +362,41 @@ come from the faults of section 5 and keep the outcomes that the interface docum
    Complete the read in slot 0 with its header in cycle t, and send a one-byte header for the same PSN in cycle
    t+3. Expected: the second header has ``hit`` and ``overrun`` and writes nothing, ``post_ready`` does not rise
    before the slot is free again, and the new read's first header sees count 0.
+
+8 Release 1.1
+-------------
+
+Release 1.1 gives ``duplicate`` only from a held read of the header's own queue pair (interface document,
+section 3.3). The pipeline model states the duplicate rule, so ``eco/eco2/model.patch`` extends it, and ``make
+eco2-model`` runs both models from the patched copy with the flags and limit of section 5. The message model is
+unchanged.
+
+The patch gives each line a ghost owner, which each read takes at its handshake and each header carries from R1.
+A new rule refills a line without live slots for a new owner: the context word is written at one edge that the
+lookup does not claim, and at that edge every held slot of the line is marked stale. At t+3 a header needs its
+owner to equal the line's for a hit, and a held slot that is not stale for a duplicate. A new rule sends a header
+of the line's present queue pair inside a range still held from the evicted one. A new assert fails on a
+duplicate from a read of another owner, and two covers show a header meeting a stale held slot and a header of an
+evicted queue pair. Once nothing of an evicted queue pair is left, the line's owner is numbered 0 again, which is
+sound because owners are only compared.
+
+Three restrictions keep the model within the limit, and each is stated in it. A line is refilled again only after
+nothing of its previous queue pair is left. The word write waits until no header that hit the line is in R4 to
+R6, which never delays the RTL, whose earliest word write comes 5 edges after the victim's last live bit clears
+and whose last count write 3 edges after it. A refill is posted only while the allocator is idle.
+
+The runs are listed below, at 3 threads with the machine's load average about 20 on 15 cores.
+
+==============================================  ==========  ==============  =============  ======
+Model                                           Result      States          Rules fired    Time
+==============================================  ==========  ==============  =============  ======
+Pipeline model, frozen                          pass        11,576,783      27,794,541     131 s
+Pipeline model, release 1.1                     pass        18,633,207      45,421,631     242 s
+Release 1.1 without the stale marks             error       32,963          47,429         0 s
+Message model                                   pass        1,289,257       5,562,905      72 s
+==============================================  ==========  ==============  =============  ======
+
+Without the stale marks, a duplicate is keyed by line alone as in release 1.0, and the new assert fails
+(``duplicate from a read of another queue pair``): a zero-length read completes, its line is refilled, and a
+header of the new queue pair inside the held range reads ``duplicate``. The variant is not kept in the
+repository. With the marks every cover is reached, the stale held range about 242,000 times.

@@ -601,3 +601,109 @@ unchanged, the capacitance ratio must be 1.12 on M1 to M7 and 1.00 elsewhere, an
 must load the listed files. ``make check-eco`` holds the ECO database to the frozen one. It must contain no
 banned instance, every macro must keep its place and orientation, and the VDD and VSS special wiring must be
 unchanged.
+
+10 Functional ECO of release 1.1
+--------------------------------
+
+Release 1.1 changes one rule of the lookup (interface document, section 3.3): a header gets ``duplicate`` only
+from a held read of its own queue pair. In release 1.0 the hold list and the release hold are kept by line
+alone, so once a line is refilled for another queue pair, a header of that queue pair whose PSN falls in a held
+range of the evicted one can read ``duplicate``. The fix is made as an ECO on the kit update's routed database
+(``build/orc_cache_eco/6_final.odb``), which the chip takes. The frozen RTL, bench and scripts are not changed.
+The RTL, bench and model patches and the ECO stages are in ``eco/eco2/``, and make applies the patches to a copy
+under ``build/orc_cache_eco2/src/``.
+
+10.1 Logic
+~~~~~~~~~~
+
+A refill writes the line's context word at one edge (W), and from that edge on a header reaches the line only
+with the new queue pair's QPN, because the lookup re-checks the QPN against that word at t+4 in the cycle after
+it reads the line and the masks. At W each hold-list entry and the release hold that name the refilled line are
+marked stale. A stale entry still holds its slot from allocation, so the allocator's held mask and the lookup's
+live mask are unchanged, but it is left out of a new held mask that the lookup captures in R4 for its duplicate
+test. The registers are listed in the table below.
+
+==========================================  =====  =========  ================================================
+Register                                    Bits   Change     Next state
+==========================================  =====  =========  ================================================
+``u_line_manager.hold_stale_flop[7:1]``     7      added      Stale mark of each hold-list stage beyond the
+                                                              first, shifted with the list and set at W when
+                                                              the entry names the refilled line
+``u_line_manager.release_stale``            1      added      Set at W when the release names the refilled
+                                                              line, cleared at the release's mask step
+``u_lookup.r4_held[7:0]``                   8      changed    Held slots of the looked-up line from entries
+                                                              that are not stale, in place of every held slot
+==========================================  =====  =========  ================================================
+
+The fault needs a line that is chosen as victim while a retire of its queue pair is still to come, which only a
+release gives. The release clears the live bits, the line manager can choose the line two cycles later, and a
+completing header already past its mask read still retires its slot up to three edges after the clear (the
+completion hold list), or a read that retired at the release's tag read stays in the release mask (the release
+hold). With a context store that answers with no wait, W comes six cycles after the choice, inside either hold,
+and a header of the new queue pair two cycles after the refill beat reads the stale held slot. The last retire of
+the evicted line therefore comes at least five edges before W, so an entry of that line is in stage 4 or later at
+W and the first stage needs no mark. Stages 1 to 4 are marked all the same. Their marks cannot change an outcome,
+and the table of tests in the design review lists them.
+
+10.2 Size and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The cone of each changed register is copied from the resynthesized netlist up to register outputs
+(``eco/eco2/cones.py``). The new held mask repeats the hold list's line compares, which the database keeps for
+the live and allocation masks, so the copy holds about 700 cells: 687 logic cells and 8 flops in the synthesis of
+the patched copy, 72 of the logic cells buffers. A register output that the cones read more than once gets one
+buffer of its own for them (98 buffers), so that each kept path from that register sees one more pin. Few cells
+die, because the old held mask still drives the allocator and the live mask. The estimates are given in the table
+below and stand as goals in the ECO's sign-off configuration.
+
+=====================  ==========  =========================================================================
+Figure                 Estimate    Basis
+=====================  ==========  =========================================================================
+Cells added            1,000       The cone, the leaf buffers and the new flops, with room for repair buffers
+Cells removed          100         Dead gates of the old R4 input, and cells that repair replaces
+Cells moved            0           Every cell of the database is locked while the new cells are placed
+Nets rerouted          36,000      Every signal net (34,972 before the change), routed again from new global
+                                   guides as the kit update was
+=====================  ==========  =========================================================================
+
+The changed nets alone are about 1,000: the cone's own nets, the register outputs that it reads, the R4 inputs,
+and the clock, scan enable and scan links of the new flops. A route of those nets among the kept wires did not
+close (runs/eco2_1.rst). The new cells sit in the channel between the middle macro row and the count banks,
+where the kept wires fill the lower layers' tracks, and the detailed router visits every window of the block in
+each iteration whatever it routes, so a route of the changed nets or of every net near them costs as much per
+iteration as a full route and converged far more slowly. The ECO therefore takes the kit update's route stage,
+which routes every signal net again from new global guides, and its hold stage, which mends hold on the
+extracted wires by Vt swaps.
+
+The new R4 input is a path of the t+3 stage. It reads R3 (``r3_qpn[5:0]``, ``r3_way``), the hold list
+(``hold_valid``, ``hold_line``, ``hold_slot``), the release engine (``release_state``, ``release_mask``,
+``release_qpn[5:0]``, ``release_way``) and the new stale flops, all flop outputs, through an 8-bit line compare and
+a slot decode for each of nine entries. The stale marks are one cycle from the hold list, the release engine,
+``way``, the post's set, the refill state and ``r3_valid`` (through the refill's word grant). Neither path is near
+the stages that bind (the range compare, the landing select and the 64-bit add). No clock gate is added or
+changed. The R4 flops keep their gated clock. Each new flop takes the ungated ``clk`` from the leaf of its scan
+predecessor (section 10.3).
+
+10.3 Scan
+~~~~~~~~~
+
+The new flops are ``SDFH`` cells like every other flop. Each is stitched into the chain of its nearest flop of the
+same module on the same RTL clock (``clk``, so chains 0 to 7 only), between that flop and its successor. It takes
+that flop's clock leaf and ``scan_en`` leaf, so the new shift path starts on the leaf of its predecessor as the
+chains of section 5.4 do. No chain ends on a new flop. The ECO's final stage traces the chains from their scan
+inputs and writes their lengths, which the ECO's scan shift test reads.
+
+10.4 Checks
+~~~~~~~~~~~
+
+The ECO's sign-off configuration proves the database against the synthesized netlist of the patched copy, not
+the frozen one. That check is also the one that catches a resynthesis that renames registers or recodes a state
+machine under the copied logic. The patched bench runs on the patched RTL, and its release 1.1 test must fail on
+the frozen RTL.
+
+10.5 Outcomes by database
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen block and the kit update (release 1.0) can give ``duplicate`` to a header of a newly refilled queue
+pair inside a held range of the evicted one. The release 1.1 database gives ``miss``. Every other outcome is the
+same in all three.

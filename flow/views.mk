@@ -41,19 +41,21 @@ VIEW_FILES = $(VIEW_DIR)/$(BLOCK).gds $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLO
 # Targets
 # ------------------------------------------------------------------------------
 
-# Hand-off of a signed-off build: the views of both databases, then the
-# accuracy of both databases' Liberty models, in one command. It builds no
+# Hand-off of a signed-off build: the views of the three databases, then the
+# accuracy of their Liberty models, in one command. It builds no
 # database and stops at the first failure.
 .PHONY: handoff
 handoff:
 	@$(MAKE) --no-print-directory views
 	@$(MAKE) --no-print-directory model-accuracy
 	@$(MAKE) --no-print-directory model-accuracy-eco
+	@$(MAKE) --no-print-directory model-accuracy-eco2
 
 # The frozen block first, so that two sessions never build its database at once
 views:
 	@$(MAKE) --no-print-directory views-frozen
 	@$(MAKE) --no-print-directory views-eco
+	@$(MAKE) --no-print-directory views-eco2
 
 views-frozen:
 	@$(MAKE) --no-print-directory view-files VIEW_DB=$(BUILD)/6_final.odb VIEW_RULES=$(KIT_RULES)
