@@ -385,7 +385,9 @@ nothing of its previous queue pair is left. The word write waits until no header
 R6, which never delays the RTL, whose earliest word write comes 5 edges after the victim's last live bit clears
 and whose last count write 3 edges after it. A refill is posted only while the allocator is idle.
 
-The runs are listed below, at 3 threads with the machine's load average about 20 on 15 cores.
+The runs are listed below, at 3 threads. The last two rows are ``make eco2-model`` with the machine's load average
+about 12 on 15 cores, the others were run with the load about 20. The release 1.1 pipeline model keeps less than
+a fifth of the 300 s limit in hand.
 
 ==============================================  ==========  ==============  =============  ======
 Model                                           Result      States          Rules fired    Time
@@ -393,7 +395,9 @@ Model                                           Result      States          Rule
 Pipeline model, frozen                          pass        11,576,783      27,794,541     131 s
 Pipeline model, release 1.1                     pass        18,633,207      45,421,631     242 s
 Release 1.1 without the stale marks             error       32,963          47,429         0 s
-Message model                                   pass        1,289,257       5,562,905      72 s
+Message model (``make eco2-model``)             pass        1,289,257       5,562,905      84 s
+Pipeline model, release 1.1 (``make            pass        18,633,207      45,421,631     263 s
+eco2-model``)
 ==============================================  ==========  ==============  =============  ======
 
 Without the stale marks, a duplicate is keyed by line alone as in release 1.0, and the new assert fails
