@@ -8,7 +8,7 @@ ECO2_ENV    = BUILD_DIR=$(BUILD) ECO_DIR=$(ECO2_BUILD) KIT_UPDATE_DIR=$(KIT_DIR)
               THREADS=$(THREADS)
 
 .PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
-        eco2-model eco2-scan-shift eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
+        eco2-model eco2-lint eco2-scan-shift eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -26,7 +26,7 @@ $(ECO2_SRC)/patched: $(ECO2_BUILD)/stamps/eco2_src
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	@cp -r rtl tb model $(ECO2_SRC)/
 	@for patch in $(ECO2_PATCHES); do \
-	  patch -s -p1 --forward --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || \
+	  patch -s -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || \
 	    { echo "eco2: $$patch does not apply to the frozen sources"; exit 1; }; \
 	done
 	@touch $@
@@ -221,7 +221,14 @@ model-accuracy-eco2:
 # CI
 # ------------------------------------------------------------------------------
 
-# The patches must apply, and the patched bench passes on the patched RTL
-ci-eco2: eco2-bench
+# The patches must apply, and the patched RTL and bench must elaborate. The
+# patched bench itself takes about 13 minutes to build, which CI's 20 minutes
+# do not leave, so it runs in make eco2-bench and in the sign-off run of
+# make signoff-eco2.
+eco2-lint: $(ECO2_SRC)/patched
+	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	  $(ECO2_BENCH_SOURCES) -v $(BENCH_CELLS)
+
+ci-eco2: eco2-lint
 
 CI_TARGETS += ci-eco2
