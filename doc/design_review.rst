@@ -304,7 +304,91 @@ passed the release runs of both configurations.
      - ``signoff_5.rst``, ``signoff_6.rst``
      - passes: worst slew 294.6 ps at SS; the ECO's sign-off passes within ``make signoff`` (run signoff-6)
 
-7 Not adopted
+7 Release 1.1 review
+--------------------
+
+The specification of release 1.1 (interface document, section 3.3), the plan's section 10 and the RTL patch were
+reviewed against the requirements by working concrete cases through them, on a port-level bench of its own
+against the frozen and the patched RTL. The findings and the tests that cover them are listed in the table below.
+Bench tests are named as in ``+test=NAME`` of the patched bench (``eco/eco2/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - ECO-1
+     - Release 1.0 gives a header of the new queue pair ``duplicate`` only in two compositions: a release clear
+       at the edge where a completing header of the evicted queue pair reads its masks (completion hold), or a
+       read retiring at the release's tag read with the release clear deferred by another retire (release
+       hold), each with a context store that answers with no wait and the header two cycles after the refill
+       beat. A refill never meets a completion hold without a release, so a test of the new table row alone
+       passes on release 1.0 too.
+     - high
+     - Plan section 10.1 and the interface document's new row state the compositions.
+     - Bench test ``refill_hold`` (in the run ``+test=release,refill_hold``): 42 chained trials in both compositions with the fastest store and the header of the new queue pair two cycles after the refill beat, then trials with the store one cycle slower; it fails unless both compositions were reached. ``make eco2-bench-frozen``
+     - passes on the patched RTL; fails on the frozen RTL, as it must
+   * - ECO-2
+     - "Once the line is refilled" had no boundary at the ports, and the clause added to the row for headers
+       four to eleven cycles after a completion could never apply.
+     - medium
+     - Section 3.3 gives the boundary: a header of the evicted queue pair before the cycle of the refill beat is
+       served as if the line still held it, and from that cycle on gets ``miss``. The clause is deleted.
+     - Bench test ``refill_hold``: a header of the evicted queue pair one cycle before the refill beat (``duplicate``), in its cycle and four cycles later (``miss``)
+     - passes on both RTLs, as the boundary is the same in both releases
+   * - ECO-3
+     - The plan and the RTL comment said that no retire of a line can follow its victim choice. A completing
+       header past its mask read retires the released slot after the line is chosen.
+     - low
+     - The reason is the latency bound: the last retire comes at least five edges before the refill's word
+       write, so the first hold stage needs no mark (plan section 10.1).
+     - Bench test ``refill_hold``, completion-hold trials; the probe build of the patched bench (``-DORC_COVER``)
+     - passes; the probe build, run by hand, met the stale entry at five and six edges after the retire
+   * - ECO-4
+     - By that bound the stale marks of hold stages 1 to 4 can never change an outcome, so their mutants cannot
+       be killed.
+     - medium
+     - The marks are kept, which is the safer design. Their surviving mutants, if drawn, are listed.
+     - Mutants of the patched RTL
+     - no stale-mark mutant was drawn: the sign-off mutant run on the patched RTL (run eco2-1) passed both bars with two survivors, the CAPTURE term of section 6 and a compare of the old held mask at hold stage 3, slot 1, which now only hides a retired slot from the live mask. The bench check ``neighbour_way`` in ``refill_hold`` was added for it and kills it; 43 of the 64 single stage-and-slot versions of that compare still pass the bench (listed)
+   * - ECO-5
+     - In the release-hold composition ``RELEASE`` reads found 1 and count 1 although the read had completed and
+       the line was being written back. Section 5 said 0 slots. Both releases behave alike, since the mask comes
+       from a live read one edge old.
+     - medium
+     - The interface document's row for a release of a line being written back allows a count of 1 when the
+       line's last read completed at the release's tag read. The design is unchanged.
+     - Bench test ``refill_hold``, release-hold trials read ``RELEASE``
+     - partly covered: found 1 is checked; count 1 was read in every aligned trial but serves to find the alignment, so it is not checked on its own
+   * - ECO-6
+     - The allocator's view of a held slot of a refilled line was not shown by any case: a post of the new
+       queue pair must skip it (slot 1, not slot 0).
+     - low
+     - None needed. The allocator keeps the old held mask.
+     - Bench test ``refill_hold``, trials with no header before the new queue pair's post
+     - passes for the completion hold (slot 1 in 3 of 3 checks); for the release hold the slot is printed, not checked, because the ports cannot tell whether the hold still ran at the slot choice
+   * - ECO-7
+     - The plan's scan rule ("nearest scan flop") could put a ``clk`` flop on the ``apb_clk`` chain or on another
+       clock leaf.
+     - low
+     - Plan section 10.3: the predecessor is a flop of the same module on the same RTL clock, and the new flop
+       takes its clock leaf.
+     - The patch stage's stitch report; the ECO's scan shift test
+     - the patch stage of run eco2-1 put each new flop after a line manager flop on ``clk`` and took that flop's clock leaf; the scan shift test has not run, since there is no release 1.1 database yet
+   * - ECO-8
+     - The plan's input lists of the new logic were incomplete, and it did not say which netlist the
+       equivalence check proves the database against.
+     - low
+     - Plan sections 10.2 and 10.4 list every register read and name the patched copy's synthesized netlist.
+     - Sign-off equivalence check of ``signoff/orc_cache_eco2.toml``
+     - configured (``files.synth`` is the patched copy's netlist), not yet run, since there is no release 1.1 database yet
+
+8 Not adopted
 -------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.

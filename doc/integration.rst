@@ -208,6 +208,9 @@ Chain    Clock        Flops   Ports
 8        ``apb_clk``  104     ``scan_in[8]`` to ``scan_out[8]``
 =======  ===========  ======  ==================================
 
+The release 1.1 ECO stitches its eight new flops into chains 0 to 7, each after a flop of its own module and
+clock leaf (plan, section 10.3). Its final stage writes the new chain lengths, which no run has written yet.
+
 The ASAP7 scan flop has only an inverting output, so data is inverted once for every flop of a chain. A chain of
 odd length therefore delivers its input inverted. The chain lengths change with every layout run, and the
 stitching report of the run that made the database is the one to use.
@@ -231,21 +234,25 @@ Flat timing at the top reads the block's netlist for both instances and its SPEF
 10 Database
 -----------
 
-The plan has two routed databases of the block, listed below. The ECO database is the frozen one with the late
-kit update taken by ECO. Outline, macros, pins and power grid are unchanged, so sections 2 and 3.2 hold for both,
-while the netlists, SPEF, Liberty and GDS differ. The chip integrates the ECO database, which signs off against
-the same limits; the frozen database's views served the top's early work.
+The block has three routed databases, listed below. The ECO database is the frozen one with the late kit update
+taken by ECO, and the release 1.1 database is the ECO database with the functional fix of release 1.1 (interface
+document, section 3.3) taken by a second ECO. Outline, macros, pins and power grid are unchanged, so sections 2
+and 3.2 hold for all three, while the netlists, SPEF, Liberty and GDS differ. The chip is to integrate the release 1.1
+database once it signs off against the same limits, and the ECO database until then; the frozen database's views
+served the top's early work.
 
-================  ===================================  ======================================================
-Database          File                                 Status
-================  ===================================  ======================================================
-Frozen block      ``build/orc_cache/6_final.odb``      Signed off: SIGNOFF PASS in ``make signoff`` of runs
-                                                       signoff-6 and signoff-7, and in run signoff-7's
-                                                       release run
-ECO block         ``build/orc_cache_eco/6_final.odb``  Signed off: SIGNOFF PASS in ``make signoff`` of runs
-                                                       signoff-6 and signoff-7, and in run signoff-7's
-                                                       release run
-================  ===================================  ======================================================
+================  =====================================  ======================================================
+Database          File                                   Status
+================  =====================================  ======================================================
+Frozen block      ``build/orc_cache/6_final.odb``        Signed off: SIGNOFF PASS in ``make signoff`` of runs
+                                                         signoff-6 and signoff-7, and in run signoff-7's
+                                                         release run
+ECO block         ``build/orc_cache_eco/6_final.odb``    Signed off: SIGNOFF PASS in ``make signoff`` of runs
+                                                         signoff-6 and signoff-7, and in run signoff-7's
+                                                         release run
+Release 1.1       ``build/orc_cache_eco2/6_final.odb``  Not signed off: the ECO route of run eco2-1 had not
+                                                         converged when the run ended
+================  =====================================  ======================================================
 
 11 Views
 --------

@@ -273,6 +273,27 @@ are standard cells without taps.
      - 0
      - 30,018
      - signoff_7.rst
+   * - signoff-8
+     - clean clone of 7e0633c, ``make signoff``, stopped after the frozen block's GDS; its databases equal to
+       signoff-7's
+     - frozen block's GDS
+     - +40.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 30,018
+     - eco2_1.rst
+   * - eco2-1
+     - release 1.1 ECO on the kit update's database (d45585d), full route; slack and hold of the repair stage
+     - detailed route, iteration 13
+     - +30.1
+     - 0
+     - +3.4
+     - 0
+     - 126
+     - 33,149
+     - eco2_1.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -307,4 +328,5 @@ route_4.rst            Detailed route trial on a sparser supply grid
 hold_gap_1.rst         Hold slack on estimated against extracted wires, by endpoint
 kit_update_1.rst       Kit update views and their check
 scan_order_1.rst       scan_en tree and scan chains ordered by clock leaf (runs scan-0a to scan-1c)
+eco2_1.rst             Release 1.1 functional ECO; held-wire route trials; clean rebuild of the frozen block
 =====================  ==========================================================

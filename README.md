@@ -6,7 +6,8 @@ eight slots in its queue pair's line. Every 96-bit response header is matched by
 exactly 9 cycles later as a 128-bit descriptor with the landing address of its payload, while bytes landed are
 counted per read. Queue-pair contexts are written back and refilled over a 128-bit context link, and software
 can release a queue pair whose reads will never complete. The block is hardened flat on ASAP7 at 850 MHz with 24
-SRAM macros.
+SRAM macros, taken through a late kit update by ECO, and given a late functional fix (release 1.1) by a second
+ECO on the kit update's database.
 
 ![orc_cache routed](doc/images/orc_cache_routed.png)
 
@@ -24,8 +25,9 @@ edge. The line manager's flop arrays sit in the north-west.
 |---|---|---|
 | 1.0 | `d68b224` | The flow inputs that run signoff-7 built: both databases signed off (`SIGNOFF PASS` in `make signoff` and in the release runs), hand-off views with one Liberty model a corner |
 | 1.0.1 | `4034d8b` | View scripts only. Each corner gets a min and a max Liberty model measured from the block's own timing, with the derates in, at four transitions on the pins and twelve loads; `make model-accuracy` compares every port and edge and fails beyond 2 ps optimistic or 30 ps pessimistic; `make handoff` builds the views and checks the models of both databases. No stage that builds a database changed: both databases are those of 1.0, byte for byte, and `runs/signoff.csv` is unchanged |
+| 1.1 (not signed off) | `1e840cf` | Functional ECO on the kit update's database (`build/orc_cache_eco2/`): a header gets `duplicate` only from a held read of its own queue pair. RTL, bench and model patches in `eco/eco2/`, applied to a copy; the frozen RTL, bench, constraints and flow stay as they are, so `make` still builds the 1.0 databases byte for byte. Configuration `signoff/orc_cache_eco2.toml`. The ECO's route has not yet converged, so there is no release 1.1 database |
 
-This file describes release 1.0.1. The views are build products and none is committed: `make handoff` builds
+This file describes release 1.0.1 and the work toward release 1.1. The views are build products and none is committed: `make handoff` builds
 them from the signed-off databases.
 
 ## Status
@@ -53,8 +55,20 @@ antenna, rebuilt, levels, faults`. The ECO replaced all 1,757 banned instances (
 routed the block again with no violation, and keeps outline, macros, pins and the supply grid of the frozen
 database.
 
+Release 1.1 (functional ECO on the kit update's database) is **not signed off**. Its figures come from run
+eco2-1 (`runs/eco2_1.rst`), made on a copy of run signoff-7's build folder with the stage scripts of `eco/eco2/`
+of commit `d45585d`. With the bench of commit `af59027`, the patched bench passes on the patched RTL (12 of 12
+runs, with the release 1.1 test in the release run) and its release 1.1 test fails on the frozen RTL, as it must.
+`signoff run --only lock,design,bench,coverage,mutants` of `signoff/orc_cache_eco2.toml` passed at `d45585d`, and
+the patched pipeline model passes in 263 s. The ECO copied the fan-in cones of the 8 changed and 8 new registers from the resynthesized netlist (687
+logic cells, 98 leaf buffers, 8 scan flops) into the kit update's database and removed one dead hold buffer,
+with every kept cell in place. A route of the changed nets among the kept wires did not close, so the ECO takes
+the kit update's full route from new global guides; that route had not converged when the run ended (126 violations after iteration 13),
+so release 1.1 has no final database, sign-off or release run yet.
+
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message. None has been made.
+failing test, written in its commit message. None has been made; release 1.1 changes the RTL only through
+`eco/eco2/rtl.patch`, which make applies to a copy.
 
 | Target | Specification | Frozen block | Kit update (ECO) | Source |
 |---|---|---|---|---|
@@ -119,8 +133,19 @@ with the kit update's rules.
   is proved by `make mutant-proofs` to change no port, but the sign-off command still lists it.
 - A release started by the block itself on an error response is not built. Software releases a queue pair by
   APB after an `error` or `overrun` descriptor.
-- A stray header of a newly refilled queue pair inside the held range of the evicted one reads `duplicate`
-  rather than `miss`. In-contract traffic cannot reach it.
+- Release 1.1: the ECO's full route had not converged when run eco2-1 ended (126 violations after iteration 13), so there is no
+  release 1.1 database, and none of its sign-off, release, scan shift or hand-off checks has run. A route of the
+  changed nets among the kept wires, and one of every net near the change, left thousands of violations: the new
+  cells sit in the channel between the middle macro row and the count banks, whose tracks the kept wires fill
+  (`runs/eco2_1.rst`). Spreading the new cells out of that channel before the route is untried.
+- Release 1.1 bench: 43 of the 64 single stage-and-slot versions of the old held mask's compare, which now only
+  hides a retired slot from the live mask, pass the whole bench; the stale marks of hold stages 1 to 4 cannot
+  change an outcome, so their mutants would survive too. `RELEASE`'s count in the release-hold case is read but
+  not checked on its own. The patched pipeline model takes 263 s of its 300 s limit on a loaded machine.
+- In the release 1.0 databases (frozen block and kit update), a stray header of a newly refilled queue pair
+  inside the held range of the evicted one reads `duplicate` rather than `miss`. It needs a release and a context
+  store that answers with no wait, and in-contract traffic cannot reach it. Release 1.1 gives `miss`, and the
+  item is closed there.
 
 ## Use
 
@@ -130,9 +155,9 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early` |
-| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the ECO's stages; then the ECO's own checks and sign-off; fails if either sign-off fails (4 hours at 6 threads, 10 for routing) |
-| `make release` | `signoff run --release` of both configurations on the built databases, after `make signoff` (about 40 minutes) |
+| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early`; the release 1.1 patches applied to a copy with no fuzz, and the patched RTL and bench elaborated. The patched bench itself takes 13 minutes to build, so it runs in `make eco2-bench` and in the sign-off run of `make signoff-eco2`, not in CI |
+| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the kit update's stages; then the kit update's own checks and sign-off beside the release 1.1 stages; then release 1.1's own checks and sign-off; fails if any sign-off fails |
+| `make release` | `signoff run --release` of the three configurations on the built databases, after `make signoff` |
 | `make signoff-frozen` | The flow from RTL to GDS, the own checks and the full `signoff run` of `signoff/orc_cache.toml` in both modes, recorded in `runs/signoff.csv` (about 2 h 50 min at 6 threads, 10 for routing) |
 | `make signoff-eco` | The kit update's ECO on the frozen final database, its own checks and `signoff run` of `signoff/orc_cache_eco.toml`, recorded |
 | `make eco` | The ECO stages alone, into `build/orc_cache_eco/` |
@@ -143,10 +168,16 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make model` | Both Murphi protocol models (outside CI) |
 | `make mutant-proofs` | Port-equivalence proof of the surviving mutant |
 | `make routed-picture` | The routed block drawn from its GDS |
-| `make handoff` | On a signed-off build: the views of both databases, then the accuracy of both databases' Liberty models; builds no database (27 minutes at `-j6 THREADS=2`) |
+| `make handoff` | On a signed-off build: the views of the three databases, then the accuracy of their Liberty models; builds no database |
 | `make views` | Hand-off views of the frozen and the ECO database; never builds a database, so any thread count serves |
 | `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at every port, edge and corner; fails beyond 2 ps optimistic or 30 ps pessimistic (`model-accuracy-eco` for the ECO) |
 | `make model-paths` | Path reports of chosen ports (`PORTS`, `CORNER`) in the block and in its model, side by side |
+| `make eco2` | The release 1.1 ECO stages alone, into `build/orc_cache_eco2/`: patched copy, resynthesis, cone copy, repair, route, hold, final views and GDS |
+| `make signoff-eco2` | The release 1.1 ECO, its own checks (database against the kit update's, scan shift, the patched bench's release 1.1 test failing on the frozen RTL) and `signoff run` of `signoff/orc_cache_eco2.toml`, recorded |
+| `make eco2-bench` | The patched bench on the patched RTL (outside CI) |
+| `make eco2-bench-frozen` | The release 1.1 test of the patched bench on the frozen RTL, where it must fail |
+| `make eco2-model` | Both Murphi models from the patched copy, the pipeline model with the release 1.1 rule (outside CI) |
+| `make eco2-route-held` | The route of the changed nets among the kept wires, as tried in run eco2-1, into a folder of its own |
 | `make kit-update` | The kit update's Liberty, placement RC and extraction rules under `build/kit_update/` |
 | `make check-kit` | The kit update's files against the installed kit |
 | `make check-eco` | An ECO database against the frozen one: no banned cell, macros and supply wiring unchanged |
@@ -165,4 +196,5 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `runs/` | Run table and records |
 | `scripts/` | Floorplan and scan target check, scan shift and four-state simulations |
 | `eco/` | Kit update script and its check, the ECO stages, the replacement table and its proof, the ECO database check |
+| `eco/eco2/` | Release 1.1: RTL, bench and model patches, the patched design's file list, synthesis, cone copy, repair and final stages, the held-wire route trial |
 | `tests/cases/` | Bad inputs that the own checks must fail on |
