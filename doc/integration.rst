@@ -250,7 +250,7 @@ Frozen block      ``build/orc_cache/6_final.odb``        Signed off: SIGNOFF PAS
 ECO block         ``build/orc_cache_eco/6_final.odb``    Signed off: SIGNOFF PASS in ``make signoff`` of runs
                                                          signoff-6 and signoff-7, and in run signoff-7's
                                                          release run
-Release 1.1       ``build/orc_cache_eco2/6_final.odb``  Not signed off: the ECO route of run eco2-1 had not
+Release 1.1       ``build/orc_cache_eco2/6_final.odb``   Not signed off: the ECO route of run eco2-1 had not
                                                          converged when the run ended
 ================  =====================================  ======================================================
 

@@ -395,9 +395,8 @@ Model                                           Result      States          Rule
 Pipeline model, frozen                          pass        11,576,783      27,794,541     131 s
 Pipeline model, release 1.1                     pass        18,633,207      45,421,631     242 s
 Release 1.1 without the stale marks             error       32,963          47,429         0 s
-Message model (``make eco2-model``)             pass        1,289,257       5,562,905      84 s
-Pipeline model, release 1.1 (``make            pass        18,633,207      45,421,631     263 s
-eco2-model``)
+Message model (eco2-model)                      pass        1,289,257       5,562,905      84 s
+Pipeline model, release 1.1 (eco2-model)        pass        18,633,207      45,421,631     263 s
 ==============================================  ==========  ==============  =============  ======
 
 Without the stale marks, a duplicate is keyed by line alone as in release 1.0, and the new assert fails

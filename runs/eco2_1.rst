@@ -125,9 +125,10 @@ Iteration  Violations, release 1.1     Time       Violations, frozen (signoff-8)
 11         179                         4.4 min
 12         139                         4.2 min
 13         126                         3.9 min
+14         126                         6.0 min
 =========  ==========================  =========  ==============================
 
-The route was still in its detailed route when the run ended, 126 violations after iteration 13, and was stopped with the session, so
+The route was still in its detailed route when the run ended, 126 violations after iteration 14, and was stopped with the session, so
 no release 1.1 database was written. Its hold and final stages, the GDS and the sign-off have not run.
 
 4 Before and after
@@ -139,26 +140,26 @@ stage's timing on the kit update's extraction for kept nets and placement estima
 the patched RTL, and the cell counts of stages 1 and 2. Figures of the routed block (extracted timing, skew, slew,
 IR drop, SLVT share, power) have no release 1.1 value yet.
 
-==============================  ===================  ============================================
-Figure                          Kit update           Release 1.1, before the route
-==============================  ===================  ============================================
-Setup at SS                     +30.1 ps             +30.1 ps (repair stage, estimate on new nets)
-Hold at SS                      +16.5 ps             +16.5 ps (same)
-Hold at FF                      +3.4 ps              +3.4 ps (same)
-New R4 input, setup at SS       (old mask)           +375 ps (placement estimate, stage 1)
-Port-register skew at SS        47.6 ps              not measured
-Worst slew                      294.6 ps             not measured
-Static IR drop at TT            1.39% VDD, 1.26% VSS not measured
-SLVT share                      0.1% (31 cells)      not measured (no SLVT cell added)
-Power at TT, workload           144.4 mW             not measured
-Latency                         9 cycles             9 cycles (bench, patched RTL)
-Cycles per header               2.0                  2.0 (bench, patched RTL)
-Flops                           5,300                5,308
-Cells added, removed, moved     (kit update: 4,095,  794, 1, 0 (32,356 placed cells
-                                1,757, 1)            become 33,149)
-Run time                        route stage 91.8 min synthesis 47 s, patch and repair about 5 min,
-                                (signoff-7)          route not finished after 112 min
-==============================  ===================  ============================================
+==============================  =======================  ============================================
+Figure                          Kit update               Release 1.1, before the route
+==============================  =======================  ============================================
+Setup at SS                     +30.1 ps                 +30.1 ps (repair stage, estimate on new nets)
+Hold at SS                      +16.5 ps                 +16.5 ps (same)
+Hold at FF                      +3.4 ps                  +3.4 ps (same)
+New R4 input, setup at SS       (old mask)               +375 ps (placement estimate, stage 1)
+Port-register skew at SS        47.6 ps                  not measured
+Worst slew                      294.6 ps                 not measured
+Static IR drop at TT            1.39% VDD, 1.26% VSS     not measured
+SLVT share                      0.1% (31 cells)          not measured (no SLVT cell added)
+Power at TT, workload           144.4 mW                 not measured
+Latency                         9 cycles                 9 cycles (bench, patched RTL)
+Cycles per header               2.0                      2.0 (bench, patched RTL)
+Flops                           5,300                    5,308
+Cells added, removed, moved     (kit update: 4,095,      794, 1, 0 (32,356 placed cells
+                                1,757, 1)                become 33,149)
+Run time                        route stage 91.8 min     synthesis 47 s, patch and repair about 5 min,
+                                (signoff-7)              route not finished (section 3)
+==============================  =======================  ============================================
 
 5 Sign-off
 ----------
