@@ -126,9 +126,16 @@ Iteration  Violations, release 1.1     Time       Violations, frozen (signoff-8)
 12         139                         4.2 min
 13         126                         3.9 min
 14         126                         6.0 min
+15         113                         6.0 min
+16         67                          7.5 min
+17         67                          12.6 min
+18         35                          3.3 min
+19         17                          1.5 min
+20         7                           0.7 min
+21         7                           0.5 min
 =========  ==========================  =========  ==============================
 
-The route was still in its detailed route when the run ended, 126 violations after iteration 14, and was stopped with the session, so
+The route was still in its detailed route when the run ended, 7 violations after iteration 21, and was stopped with the session, so
 no release 1.1 database was written. Its hold and final stages, the GDS and the sign-off have not run.
 
 4 Before and after

@@ -286,12 +286,12 @@ are standard cells without taps.
      - eco2_1.rst
    * - eco2-1
      - release 1.1 ECO on the kit update's database (d45585d), full route; slack and hold of the repair stage
-     - detailed route, iteration 14
+     - detailed route, iteration 21
      - +30.1
      - 0
      - +3.4
      - 0
-     - 126
+     - 7
      - 33,149
      - eco2_1.rst
 

@@ -63,7 +63,7 @@ runs, with the release 1.1 test in the release run) and its release 1.1 test fai
 the patched pipeline model passes in 263 s. The ECO copied the fan-in cones of the 8 changed and 8 new registers from the resynthesized netlist (687
 logic cells, 98 leaf buffers, 8 scan flops) into the kit update's database and removed one dead hold buffer,
 with every kept cell in place. A route of the changed nets among the kept wires did not close, so the ECO takes
-the kit update's full route from new global guides; that route had not converged when the run ended (126 violations after iteration 14),
+the kit update's full route from new global guides; that route had not converged when the run ended (7 violations after iteration 21),
 so release 1.1 has no final database, sign-off or release run yet.
 
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
@@ -133,7 +133,7 @@ with the kit update's rules.
   is proved by `make mutant-proofs` to change no port, but the sign-off command still lists it.
 - A release started by the block itself on an error response is not built. Software releases a queue pair by
   APB after an `error` or `overrun` descriptor.
-- Release 1.1: the ECO's full route had not converged when run eco2-1 ended (126 violations after iteration 14), so there is no
+- Release 1.1: the ECO's full route had not converged when run eco2-1 ended (7 violations after iteration 21), so there is no
   release 1.1 database, and none of its sign-off, release, scan shift or hand-off checks has run. A route of the
   changed nets among the kept wires, and one of every net near the change, left thousands of violations: the new
   cells sit in the channel between the middle macro row and the count banks, whose tracks the kept wires fill
