@@ -11,6 +11,41 @@ set ::clock_tree_built 1
 open_eco_stage $eco_dir/1_patch.odb
 set top [ord::get_db_block]
 
+# ------------------------------------------------------------------------------
+# Spreading
+# ------------------------------------------------------------------------------
+
+# The patch stage puts each new cell at the mean of its neighbours, and the
+# legalizer only takes it to the nearest free site: 323 new cells came into
+# one 10 um square of the channel between the middle macro row and the count
+# banks, which then held 93% of its area in cells, against 0.62 to 0.81 in the
+# kit update's densest squares. The detailed router met that square with
+# thousands of shorts in every iteration (run eco2-1). The new cells are
+# therefore spread once by global placement, every other cell locked, with
+# four sites of padding each side in global placement and one in
+# legalization; the densest square then holds 81% (runs/eco2_2.rst).
+set spread_density 0.60
+set spread_overflow 0.02
+set spread_pad_global 4
+set spread_pad_legal 1
+remove_fillers
+set locked {}
+foreach inst [$top getInsts] {
+    if {[is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+global_placement -skip_initial_place -skip_io -density $spread_density -overflow $spread_overflow \
+    -pad_left $spread_pad_global -pad_right $spread_pad_global
+# The padding also holds for the legalization after repair
+foreach inst [marked_cells] { dpl::set_padding_inst $inst $spread_pad_legal $spread_pad_legal }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+foreach net [marked_nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # scan_en stays free, so that the new flops' shift paths get hold repair; its
 # setup belongs to shift mode at 10 ns
 unset_case_analysis [get_ports scan_en]
