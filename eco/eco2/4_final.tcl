@@ -9,7 +9,7 @@ source flow/corner_report.tcl
 source flow/scan_order.tcl
 source eco/eco2/setup.tcl
 set ::clock_tree_built 1
-open_eco_stage $eco_dir/3_hold.odb
+open_eco_stage $eco_dir/3_setup.odb
 set top [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

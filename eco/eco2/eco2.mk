@@ -7,7 +7,7 @@ ECO2_SRC   := $(ECO2_BUILD)/src
 ECO2_ENV    = BUILD_DIR=$(BUILD) ECO_DIR=$(ECO2_BUILD) KIT_UPDATE_DIR=$(KIT_DIR) START_DB=$(ECO_BUILD)/6_final.odb \
               THREADS=$(THREADS)
 
-.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
+.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-setup eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
         eco2-model eco2-lint eco2-scan-shift eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
 
 # ------------------------------------------------------------------------------
@@ -70,13 +70,15 @@ ECO2_PATCH_INPUTS   = $(ECO2_COMMON) eco/eco2/1_patch.tcl flow/scan_order.tcl fl
 ECO2_REPAIR_INPUTS  = $(ECO2_COMMON) eco/eco2/2_repair.tcl $(ECO2_BUILD)/1_patch.odb $(ECO_BUILD)/6_final.spef
 ECO2_ROUTE_INPUTS   = $(ECO2_COMMON) eco/3_route.tcl $(ECO2_BUILD)/2_repair.odb
 ECO2_HOLD_INPUTS    = $(ECO2_COMMON) eco/3_hold.tcl $(ECO2_BUILD)/3_route.odb
-ECO2_FINAL_INPUTS   = $(ECO2_COMMON) eco/eco2/4_final.tcl $(ECO2_BUILD)/3_hold.odb
+ECO2_SETUP_INPUTS   = $(ECO2_COMMON) eco/eco2/3_setup.tcl $(ECO2_BUILD)/3_hold.odb
+ECO2_FINAL_INPUTS   = $(ECO2_COMMON) eco/eco2/4_final.tcl $(ECO2_BUILD)/3_setup.odb
 
 $(ECO2_BUILD)/stamps/eco2_patch:  $(ECO2_BUILD)/patch.tcl $(ECO_BUILD)/6_final.odb
 $(ECO2_BUILD)/stamps/eco2_repair: $(ECO2_BUILD)/1_patch.odb
 $(ECO2_BUILD)/stamps/eco2_route:  $(ECO2_BUILD)/2_repair.odb
 $(ECO2_BUILD)/stamps/eco2_hold:   $(ECO2_BUILD)/3_route.odb
-$(ECO2_BUILD)/stamps/eco2_final:  $(ECO2_BUILD)/3_hold.odb
+$(ECO2_BUILD)/stamps/eco2_setup:  $(ECO2_BUILD)/3_hold.odb
+$(ECO2_BUILD)/stamps/eco2_final:  $(ECO2_BUILD)/3_setup.odb
 
 # Each stage logs to the ECO's logs/, records its runtime and stops on an error
 define eco2_stage
@@ -103,6 +105,11 @@ $(ECO2_BUILD)/3_route.odb: $(ECO2_BUILD)/stamps/eco2_route
 $(ECO2_BUILD)/3_hold.odb: $(ECO2_BUILD)/stamps/eco2_hold
 	$(call eco2_stage,3_hold,$(ECO2_ENV) $(OPENROAD_RUN) eco/3_hold.tcl)
 
+# The full route is not timing driven: paths that it lengthened past the setup
+# target get faster flavors on the extracted wires (run eco2-2)
+$(ECO2_BUILD)/3_setup.odb: $(ECO2_BUILD)/stamps/eco2_setup
+	$(call eco2_stage,3_setup,$(ECO2_ENV) $(OPENROAD_RUN) eco/eco2/3_setup.tcl)
+
 # The route of the changed nets among the kept wires, as tried, into a folder
 # of its own; ECO_ROUTE_MARGIN widens it to every net with a wire in the box
 # of the changed cells
@@ -119,7 +126,9 @@ $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/stamps/eco2_final
 
 $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/6_final.spef: $(ECO2_BUILD)/6_final.odb
 
-$(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/6_final.def flow/gds.py
+# The GDS names the database as well as the DEF, since make takes a DEF that
+# the final stage rewrote as unchanged within the same run
+$(ECO2_BUILD)/6_final.gds: $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.def flow/gds.py
 	$(call eco2_stage,6_gds,$(PYTHON_EXE) flow/gds.py $(ECO2_BUILD)/6_final.def $@.tmp $(BLOCK))
 	@mv $@.tmp $@
 
@@ -127,6 +136,7 @@ eco2-patch:  $(ECO2_BUILD)/1_patch.odb
 eco2-repair: $(ECO2_BUILD)/2_repair.odb
 eco2-route:  $(ECO2_BUILD)/3_route.odb
 eco2-hold:   $(ECO2_BUILD)/3_hold.odb
+eco2-setup:  $(ECO2_BUILD)/3_setup.odb
 eco2-final:  $(ECO2_BUILD)/6_final.odb
 eco2:        $(ECO2_BUILD)/6_final.gds
 
