@@ -35,3 +35,21 @@ orc_cache_eco,setup_slack_ns,0.030065
 orc_cache_eco,synth_cells,22634
 orc_cache_eco,timed_endpoints,27636
 orc_cache_eco,wire_length_um,420807
+orc_cache_eco2,bench_cycles,5406
+orc_cache_eco2,bench_cycles_per_header,2
+orc_cache_eco2,bench_latency_cycles,9
+orc_cache_eco2,bench_sustained_end_ns,5508.4
+orc_cache_eco2,bench_sustained_start_ns,804.4
+orc_cache_eco2,cell_area_um2,4812.73
+orc_cache_eco2,core_area_um2,44425.8
+orc_cache_eco2,die_area_um2,46376.1
+orc_cache_eco2,excepted_endpoints,432
+orc_cache_eco2,exceptions,14
+orc_cache_eco2,hold_slack_ns,0.003476
+orc_cache_eco2,max_delays_ns,1.176
+orc_cache_eco2,period_ns,1.176
+orc_cache_eco2,power_mw,144.482
+orc_cache_eco2,setup_slack_ns,0.02362
+orc_cache_eco2,synth_cells,25422
+orc_cache_eco2,timed_endpoints,27668
+orc_cache_eco2,wire_length_um,439202
