@@ -379,14 +379,14 @@ Bench tests are named as in ``+test=NAME`` of the patched bench (``eco/eco2/tb.p
      - Plan section 10.3: the predecessor is a flop of the same module on the same RTL clock, and the new flop
        takes its clock leaf.
      - The patch stage's stitch report; the ECO's scan shift test
-     - the patch stage of run eco2-1 put each new flop after a line manager flop on ``clk`` and took that flop's clock leaf; the scan shift test has not run, since there is no release 1.1 database yet
+     - the patch stage of run eco2-1 put each new flop after a line manager flop on ``clk`` and took that flop's clock leaf; in run eco2-2 the final stage traced chains 3 and 4 at 656 and 651 flops and the scan shift test passed through all nine chains
    * - ECO-8
      - The plan's input lists of the new logic were incomplete, and it did not say which netlist the
        equivalence check proves the database against.
      - low
      - Plan sections 10.2 and 10.4 list every register read and name the patched copy's synthesized netlist.
      - Sign-off equivalence check of ``signoff/orc_cache_eco2.toml``
-     - configured (``files.synth`` is the patched copy's netlist), not yet run, since there is no release 1.1 database yet
+     - passes: the equivalence check of run eco2-2's ``signoff run --record`` proved the release 1.1 database against the patched copy's netlist (6 of 6 items, with ``scan_en`` = 0)
 
 8 Not adopted
 -------------

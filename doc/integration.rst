@@ -209,7 +209,8 @@ Chain    Clock        Flops   Ports
 =======  ===========  ======  ==================================
 
 The release 1.1 ECO stitches its eight new flops into chains 0 to 7, each after a flop of its own module and
-clock leaf (plan, section 10.3). Its final stage writes the new chain lengths, which no run has written yet.
+clock leaf (plan, section 10.3). In run eco2-2 its final stage traced chain 3 at 656 flops and chain 4 at 651,
+the others as above, and the scan shift test passed through all nine.
 
 The ASAP7 scan flop has only an inverting output, so data is inverted once for every flop of a chain. A chain of
 odd length therefore delivers its input inverted. The chain lengths change with every layout run, and the
@@ -238,8 +239,7 @@ The block has three routed databases, listed below. The ECO database is the froz
 taken by ECO, and the release 1.1 database is the ECO database with the functional fix of release 1.1 (interface
 document, section 3.3) taken by a second ECO. Outline, macros, pins and power grid are unchanged, so sections 2
 and 3.2 hold for all three, while the netlists, SPEF, Liberty and GDS differ. The chip is to integrate the release 1.1
-database once it signs off against the same limits, and the ECO database until then; the frozen database's views
-served the top's early work.
+database, which signs off against the same limits; the frozen database's views served the top's early work.
 
 ================  =====================================  ======================================================
 Database          File                                   Status
@@ -250,8 +250,8 @@ Frozen block      ``build/orc_cache/6_final.odb``        Signed off: SIGNOFF PAS
 ECO block         ``build/orc_cache_eco/6_final.odb``    Signed off: SIGNOFF PASS in ``make signoff`` of runs
                                                          signoff-6 and signoff-7, and in run signoff-7's
                                                          release run
-Release 1.1       ``build/orc_cache_eco2/6_final.odb``   Not signed off: the ECO route of run eco2-1 had not
-                                                         converged when the run ended
+Release 1.1       ``build/orc_cache_eco2/6_final.odb``   Signed off: SIGNOFF PASS in run eco2-2's ``signoff
+                                                         run --record`` and its release run
 ================  =====================================  ======================================================
 
 11 Views

@@ -675,6 +675,15 @@ iteration as a full route and converged far more slowly. The ECO therefore takes
 which routes every signal net again from new global guides, and its hold stage, which mends hold on the
 extracted wires by Vt swaps.
 
+Two stages of its own come around them. Before its repair, the repair stage spreads the new cells by one global
+placement with every kept cell locked (density 0.60, four sites of padding each side, one in legalization): the
+patch stage had put 323 of them into one 10 um square at 94% cell density, against 80% in the kit update's densest
+square, and the full route of the clumped cells had not converged after 21 iterations. Spread, the densest square
+holds 82% and the route ended clean in 9 iterations (runs/eco2_2.rst). After the hold stage, a setup stage gives
+cells on paths below 10 ps of setup slack on the extracted wires the next faster flavor, with footprint and pins
+unchanged, when every path through the cell keeps 20 ps of hold: the route is not timing driven, and in run eco2-2
+it took one endpoint of the 64-bit add from +101.9 to -26.0 ps at SS, which three SLVT swaps mended.
+
 The new R4 input is a path of the t+3 stage. It reads R3 (``r3_qpn[5:0]``, ``r3_way``), the hold list
 (``hold_valid``, ``hold_line``, ``hold_slot``), the release engine (``release_state``, ``release_mask``,
 ``release_qpn[5:0]``, ``release_way``) and the new stale flops, all flop outputs, through an 8-bit line compare and

@@ -294,6 +294,17 @@ are standard cells without taps.
      - 7
      - 33,149
      - eco2_1.rst
+   * - eco2-2
+     - release 1.1 ECO with the new cells spread before repair (09a0cdd) and the setup stage after hold (594c1dd),
+       from an empty build folder; slack and hold of the final stage
+     - final, GDS and sign-off
+     - +25.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 33,149
+     - eco2_2.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -329,4 +340,5 @@ hold_gap_1.rst         Hold slack on estimated against extracted wires, by endpo
 kit_update_1.rst       Kit update views and their check
 scan_order_1.rst       scan_en tree and scan chains ordered by clock leaf (runs scan-0a to scan-1c)
 eco2_1.rst             Release 1.1 functional ECO; held-wire route trials; clean rebuild of the frozen block
+eco2_2.rst             Release 1.1 spread, routed, mended for setup and signed off; rebuild from an empty folder
 =====================  ==========================================================

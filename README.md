@@ -25,9 +25,9 @@ edge. The line manager's flop arrays sit in the north-west.
 |---|---|---|
 | 1.0 | `d68b224` | The flow inputs that run signoff-7 built: both databases signed off (`SIGNOFF PASS` in `make signoff` and in the release runs), hand-off views with one Liberty model a corner |
 | 1.0.1 | `4034d8b` | View scripts only. Each corner gets a min and a max Liberty model measured from the block's own timing, with the derates in, at four transitions on the pins and twelve loads; `make model-accuracy` compares every port and edge and fails beyond 2 ps optimistic or 30 ps pessimistic; `make handoff` builds the views and checks the models of both databases. No stage that builds a database changed: both databases are those of 1.0, byte for byte, and `runs/signoff.csv` is unchanged |
-| 1.1 (not signed off) | `1e840cf` | Functional ECO on the kit update's database (`build/orc_cache_eco2/`): a header gets `duplicate` only from a held read of its own queue pair. RTL, bench and model patches in `eco/eco2/`, applied to a copy; the frozen RTL, bench, constraints and flow stay as they are, so `make` still builds the 1.0 databases byte for byte. Configuration `signoff/orc_cache_eco2.toml`. The ECO's route has not yet converged, so there is no release 1.1 database |
+| 1.1 | `594c1dd` | Functional ECO on the kit update's database (`build/orc_cache_eco2/`): a header gets `duplicate` only from a held read of its own queue pair. RTL, bench and model patches in `eco/eco2/`, applied to a copy; the frozen RTL, bench, constraints and flow stay as they are, so `make` still builds the 1.0 databases byte for byte. Configuration `signoff/orc_cache_eco2.toml`: `SIGNOFF PASS` with `--record` and in the release run (run eco2-2) |
 
-This file describes release 1.0.1 and the work toward release 1.1. The views are build products and none is committed: `make handoff` builds
+This file describes release 1.1. The views are build products and none is committed: `make handoff` builds
 them from the signed-off databases.
 
 ## Status
@@ -55,50 +55,52 @@ antenna, rebuilt, levels, faults`. The ECO replaced all 1,757 banned instances (
 routed the block again with no violation, and keeps outline, macros, pins and the supply grid of the frozen
 database.
 
-Release 1.1 (functional ECO on the kit update's database) is **not signed off**. Its figures come from run
-eco2-1 (`runs/eco2_1.rst`), made on a copy of run signoff-7's build folder with the stage scripts of `eco/eco2/`
-of commit `d45585d`. With the bench of commit `af59027`, the patched bench passes on the patched RTL (12 of 12
-runs, with the release 1.1 test in the release run) and its release 1.1 test fails on the frozen RTL, as it must.
-`signoff run --only lock,design,bench,coverage,mutants` of `signoff/orc_cache_eco2.toml` passed at `d45585d`, and
-the patched pipeline model passes in 263 s. The ECO copied the fan-in cones of the 8 changed and 8 new registers from the resynthesized netlist (687
-logic cells, 98 leaf buffers, 8 scan flops) into the kit update's database and removed one dead hold buffer,
-with every kept cell in place. A route of the changed nets among the kept wires did not close, so the ECO takes
-the kit update's full route from new global guides; that route had not converged when the run ended (7 violations after iteration 21),
-so release 1.1 has no final database, sign-off or release run yet.
+Release 1.1 (functional ECO on the kit update's database) is **signed off**. Its figures come from run eco2-2
+(`runs/eco2_2.rst`): `make eco2 THREADS=6 ROUTE_THREADS=10` from an empty build folder at commit `09a0cdd`, which
+rebuilt both 1.0 databases byte for byte (MD5 in the record), then the setup stage of commit `594c1dd` on that
+build. `signoff run --record` of `signoff/orc_cache_eco2.toml` gave `SIGNOFF PASS orc_cache_eco2: 29 passed`, and
+`make release-eco2` on the same build `SIGNOFF PASS orc_cache_eco2: 30 passed; not applicable: antenna, rebuilt,
+levels, faults`. `make check-eco2` and the scan shift test through all nine chains passed. The ECO copied the
+fan-in cones of the 8 changed and 8 new registers from the resynthesized netlist (687 logic cells, 98 leaf
+buffers, 8 scan flops) into the kit update's database, removed one dead hold buffer and moved no kept cell. It
+spreads the new cells before repair, routes every signal net again from new global guides (clean after 9
+iterations, 40 minutes at 10 threads), mends hold and slew by Vt swaps, and gives three cells of one path of the
+64-bit add a faster flavor for setup after the route. The patched bench passes on the patched RTL, and its
+release 1.1 test fails on the frozen RTL, as it must (run eco2-1).
 
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. None has been made; release 1.1 changes the RTL only through
 `eco/eco2/rtl.patch`, which make applies to a copy.
 
-| Target | Specification | Frozen block | Kit update (ECO) | Source |
-|---|---|---|---|---|
-| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | bench, `make latency` |
-| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | bench run `workload` |
-| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps at SS (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps at SS, a register path (the 64-bit add) | `signoff run`, slack |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | `signoff run`, slack |
-| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | `signoff run`, clocks |
-| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | `signoff run`, clocks |
-| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | `signoff run` |
-| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | `signoff run`, electrical |
-| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | final stage reports |
-| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | final stage reports |
-| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | final stage reports |
-| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | final stage reports |
-| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
-| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | `make check-floorplan`, `signoff run` |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | `make check-floorplan`, frozen check |
-| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | `signoff run`, ir |
-| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | `signoff run` |
-| Banned cells (kit update) | none | 1,757 (n/a) | 0 | `make check-eco` |
-| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | run records |
-| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | `make own-checks` |
-| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
-| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | `signoff run`, power |
-| Bench | every run passes | 16 of 16 items | same RTL | `signoff run`, bench |
-| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | `signoff run`, coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | `signoff run`, mutants; `make mutant-proofs` |
-| Four-state check | no unknown control output after reset | pass | same RTL | `make xcheck` |
-| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | `make model` |
+| Target | Specification | Frozen block | Kit update (ECO) | Release 1.1 (run eco2-2) | Source |
+|---|---|---|---|---|---|
+| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | 9 in every run of the patched bench | bench, `make latency` |
+| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | bench run `workload` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps at SS (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps at SS, a register path (the 64-bit add) | +23.6 ps at SS (input path `ctx_out_ready`); +25.8 ps on register paths (final stage, the 64-bit add) | `signoff run`, slack |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | `signoff run`, slack |
+| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | `signoff run`, clocks |
+| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | `signoff run`, clocks |
+| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | met | `signoff run` |
+| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | electrical check passes (worst 315.5 ps) | `signoff run`, electrical |
+| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | not measured apart | final stage reports |
+| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | 25.8 ps, positive (the block's worst register path) | final stage reports |
+| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | not measured apart | final stage reports |
+| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | not measured apart | final stage reports |
+| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | 0.1% (40 cells, counted in the final netlist) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
+| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | unchanged (frozen check) | `make check-floorplan`, `signoff run` |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | `make check-floorplan`, frozen check |
+| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | 1.39% on VDD, 1.26% on VSS | `signoff run`, ir |
+| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations | `signoff run` |
+| Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | `make check-eco` |
+| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | run records |
+| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops with the 8 new ones; shift passes | `make own-checks` |
+| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF (`make model-accuracy-eco2`, run eco2-2) | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
+| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | `signoff run`, power |
+| Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | `signoff run`, bench |
+| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes (patched RTL) | `signoff run`, coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | `signoff run`, mutants; `make mutant-proofs` |
+| Four-state check | no unknown control output after reset | pass | same RTL | not run on the patched RTL | `make xcheck` |
+| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | `make model` |
 
 Figures that rest on the macros' typical-only Liberty views are estimates, and so are power and IR drop, whose
 macro share is the specified figure. The IR drop is fed at the block's M9 supply pins, which stand for the top
@@ -111,7 +113,7 @@ with the kit update's rules.
   last flop of scan chain 6 and drives `scan_out[6]`, which sign-off counts as a port in functional mode. The
   tree stage's port-register pass leaves scan ports out, and the chains are ordered after it.
 - Detailed routing takes 78 to 99 minutes at 10 threads, and the ECO's full route 84 to 102 minutes (94 and 92
-  in run signoff-7, beside other runs). The
+  in run signoff-7, beside other runs); on an idle machine in run eco2-2, 30 and 32 minutes. The
   router's violations lie two thirds in the north-west, where the line manager's flop arrays sit five times as
   densely as the rest of the free area, and a sparser grid gained a tenth of the first iteration but broke the
   IR limit (`runs/route_time_2.rst`). Spreading the flop arrays on a trial copy (placement density 0.30 for
@@ -133,11 +135,13 @@ with the kit update's rules.
   is proved by `make mutant-proofs` to change no port, but the sign-off command still lists it.
 - A release started by the block itself on an error response is not built. Software releases a queue pair by
   APB after an `error` or `overrun` descriptor.
-- Release 1.1: the ECO's full route had not converged when run eco2-1 ended (7 violations after iteration 21), so there is no
-  release 1.1 database, and none of its sign-off, release, scan shift or hand-off checks has run. A route of the
-  changed nets among the kept wires, and one of every net near the change, left thousands of violations: the new
-  cells sit in the channel between the middle macro row and the count banks, whose tracks the kept wires fill
-  (`runs/eco2_1.rst`). Spreading the new cells out of that channel before the route is untried.
+- Release 1.1 is routed by a full reroute from new global guides, not by the incremental route that the plan first
+  asked for. A route of the changed nets among the kept wires, and one of every net near the change, left
+  thousands of violations in the channel where the new cells sit (`runs/eco2_1.rst`); spreading the new cells,
+  which let the full route close, was not tried before such a route.
+- Release 1.1's worst data slew is 315.5 ps at SS against the limit of 320, at `_32589_/D`: its driver is already
+  SLVT, and the hold stage neither sizes nor buffers. Its setup stage swaps flavors only, and the route, which is
+  not timing driven, took one path of the 64-bit add from +101.9 to -26.0 ps before that stage (`runs/eco2_2.rst`).
 - Release 1.1 bench: 43 of the 64 single stage-and-slot versions of the old held mask's compare, which now only
   hides a retired slot from the live mask, pass the whole bench; the stale marks of hold stages 1 to 4 cannot
   change an outcome, so their mutants would survive too. `RELEASE`'s count in the release-hold case is read but
@@ -172,7 +176,7 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make views` | Hand-off views of the frozen and the ECO database; never builds a database, so any thread count serves |
 | `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at every port, edge and corner; fails beyond 2 ps optimistic or 30 ps pessimistic (`model-accuracy-eco` for the ECO) |
 | `make model-paths` | Path reports of chosen ports (`PORTS`, `CORNER`) in the block and in its model, side by side |
-| `make eco2` | The release 1.1 ECO stages alone, into `build/orc_cache_eco2/`: patched copy, resynthesis, cone copy, repair, route, hold, final views and GDS |
+| `make eco2` | The release 1.1 ECO stages alone, into `build/orc_cache_eco2/`: patched copy, resynthesis, cone copy, repair, route, hold, setup (Vt swaps on paths that the route lengthened), final views and GDS |
 | `make signoff-eco2` | The release 1.1 ECO, its own checks (database against the kit update's, scan shift, the patched bench's release 1.1 test failing on the frozen RTL) and `signoff run` of `signoff/orc_cache_eco2.toml`, recorded |
 | `make eco2-bench` | The patched bench on the patched RTL (outside CI) |
 | `make eco2-bench-frozen` | The release 1.1 test of the patched bench on the frozen RTL, where it must fail |
