@@ -68,6 +68,13 @@ iterations, 40 minutes at 10 threads), mends hold and slew by Vt swaps, and give
 64-bit add a faster flavor for setup after the route. The patched bench passes on the patched RTL, and its
 release 1.1 test fails on the frozen RTL, as it must (run eco2-1).
 
+Run signoff-9 took a clean clone of commit `594c1dd` through one `make signoff THREADS=6 ROUTE_THREADS=10
+SIGNOFF_JOBS=5` from an empty build folder in 3 hours 4 minutes (`runs/signoff_9.rst`): all three databases came
+out byte for byte those of run eco2-2 (and the 1.0 databases those of run signoff-7), every own check passed, and
+all three configurations gave `SIGNOFF PASS`, within `make signoff` and in `make release`; `make handoff` on its
+build built the views of the three databases and passed their model checks. The release 1.1 GDS differs only in
+its date records.
+
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. None has been made; release 1.1 changes the RTL only through
 `eco/eco2/rtl.patch`, which make applies to a copy.
