@@ -8,7 +8,7 @@ ECO2_ENV    = BUILD_DIR=$(BUILD) ECO_DIR=$(ECO2_BUILD) KIT_UPDATE_DIR=$(KIT_DIR)
               THREADS=$(THREADS)
 
 .PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-setup eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
-        eco2-model eco2-lint eco2-scan-shift eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
+        eco2-model eco2-lint eco2-scan-shift eco2-xcheck eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -195,9 +195,13 @@ eco2-scan-shift: $(ECO2_BUILD)/6_final.odb scripts/scan_cells.tcl scripts/scan_s
 	    | tee $(ECO2_SCAN_DIR)/run.log
 	@grep -q "SCAN SHIFT PASSED" $(ECO2_SCAN_DIR)/run.log
 
+# The frozen four-state test on the patched RTL, in a folder of its own
+eco2-xcheck: $(ECO2_SRC)/patched
+	@$(MAKE) --no-print-directory xcheck RTL_DIR=$(ECO2_SRC)/rtl XCHECK_DIR=$(ECO2_BUILD)/xcheck
+
 # A failing one whose name stands as a key in signoff/pending is open and does
 # not stop the target
-ECO2_OWN_CHECKS = check-eco2:eco2_database eco2-scan-shift:eco2_scan_shift eco2-bench-frozen:eco2_frozen_fails
+ECO2_OWN_CHECKS = check-eco2:eco2_database eco2-scan-shift:eco2_scan_shift eco2-bench-frozen:eco2_frozen_fails eco2-xcheck:eco2_xcheck
 
 check-eco2:
 	@$(MAKE) --no-print-directory check-eco ECO_DB=$(ECO2_BUILD)/6_final.odb FROZEN_DB=$(ECO_BUILD)/6_final.odb
