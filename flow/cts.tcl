@@ -342,11 +342,13 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 # brings it nearest the mean.
 
 # Clock pins of the registers on a path from an input port or to an output
-# port; clock and scan ports are left out
+# port. Clock and scan ports are left out, unless a block names its own.
+if {![info exists port_pass_skipped]} { set port_pass_skipped {^(clk|apb_clk|scan_.*)$} }
+
 proc port_register_pins {} {
     set found {}
     foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getSigType] ne "SIGNAL" || [regexp {^(clk|apb_clk|scan_.*)$} [$port getName]]} continue
+        if {[$port getSigType] ne "SIGNAL" || [regexp $::port_pass_skipped [$port getName]]} continue
         foreach pin [register_cone [list [$port getNet]] [expr {[$port getIoType] eq "INPUT"}]] { dict set found $pin 1 }
     }
     dict keys $found

@@ -24,6 +24,9 @@ global_connect
 global_placement -skip_io -skip_nesterov_place -density $place_density
 source flow/$block/pins.tcl
 global_placement -timing_driven -density $place_density
+
+# Cells that a block places by its own script once the logic is spread
+if {[info exists after_global_place]} { source $after_global_place }
 global_connect
 estimate_parasitics -placement
 
