@@ -35,6 +35,7 @@ all: flow
 -include eco/eco.mk
 -include eco/eco2/eco2.mk
 -include flow/views.mk
+-include s6/s6.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -42,7 +43,8 @@ all: flow
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hash
 SETTINGS  = BLOCK=$(BLOCK) THREADS=$(THREADS) SLOTS=$(SLOTS)
-COMMON    = flow/setup.tcl flow/$(BLOCK)/setup.tcl
+# A derivative adds the settings and views that its own settings read
+COMMON    = flow/setup.tcl flow/$(BLOCK)/setup.tcl $(BLOCK_INPUTS)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES = constraints/func.sdc constraints/shift.sdc
 
