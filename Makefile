@@ -51,7 +51,8 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc
 SYNTH_INPUTS        = $(COMMON) flow/synth.tcl flow/abc.script flow/$(BLOCK)/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS    = $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl $(SDC_FILES) $(BUILD)/1_synth.v
 PDN_INPUTS          = $(COMMON) flow/pdn.tcl flow/$(BLOCK)/pdn.tcl $(SDC_FILES) $(BUILD)/2_floorplan.odb
-GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/$(BLOCK)/place.tcl flow/$(BLOCK)/pins.tcl $(SDC_FILES) $(BUILD)/2_pdn.odb
+GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/$(BLOCK)/place.tcl flow/$(BLOCK)/pins.tcl $(wildcard flow/$(BLOCK)/spares.tcl) \
+                      $(SDC_FILES) $(BUILD)/2_pdn.odb
 PLACE_INPUTS        = $(COMMON) flow/place.tcl flow/$(BLOCK)/place.tcl flow/slvt_share.tcl $(SDC_FILES) $(BUILD)/3_global_place.odb
 SCAN_INPUTS         = $(COMMON) flow/scan_stitch.tcl flow/$(BLOCK)/scan.tcl flow/$(BLOCK)/place.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 CTS_INPUTS          = $(COMMON) flow/cts.tcl flow/corner_report.tcl flow/scan_order.tcl flow/$(BLOCK)/cts.tcl flow/$(BLOCK)/scan.tcl \

@@ -6,7 +6,7 @@ S6_BLOCK := orc_cache_s6
 S6_BUILD := build/$(S6_BLOCK)
 S6_SRC   := $(S6_BUILD)/src
 
-.PHONY: s6-src s6-flow s6-early s6-floorplan-check signoff-s6 release-s6
+.PHONY: s6-src s6-flow s6-early s6-banned s6-own-checks signoff-s6 release-s6 views-s6 model-accuracy-s6 ci-s6
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -37,7 +37,7 @@ s6-src: $(S6_SRC)/patched
 
 # The frozen flow's stages with the derivative's settings. Its stamps also
 # hold the frozen block's settings, which it reads, and the kit update's views.
-S6_FLOW_INPUTS = $(sort $(wildcard flow/orc_cache/*.tcl flow/orc_cache_s6/*.tcl)) eco/kit_update.tcl $(KIT_FILES)
+S6_FLOW_INPUTS = $(sort $(wildcard flow/orc_cache/*.tcl)) eco/kit_update.tcl $(KIT_FILES)
 S6_MAKE        = $(MAKE) --no-print-directory BLOCK=$(S6_BLOCK) SLOTS=6 RTL_DIR=$(S6_SRC)/rtl BLOCK_INPUTS="$(S6_FLOW_INPUTS)"
 S6_STAGES      = synth floorplan pdn global_place place scan cts global_route route repair final gds picture \
                  check-floorplan ci-floorplan final-floorplan final-slvt-share scan-shift routed-picture
@@ -51,3 +51,57 @@ s6-flow: s6-gds
 s6-early: $(S6_SRC)/patched $(KIT_DIR)/libs.txt
 	@$(S6_MAKE) $(S6_BUILD)/3_global_place.odb
 	$(SIGNOFF) run signoff/$(S6_BLOCK).toml --early $(S6_BUILD)/3_global_place.odb --out build/signoff/s6_early
+
+# ------------------------------------------------------------------------------
+# Own checks and sign-off
+# ------------------------------------------------------------------------------
+
+# No cell that the kit update bans, in the final database
+s6-banned: $(KIT_DIR)/libs.txt
+	CHECK_DB=$(S6_BUILD)/6_final.odb BANNED=$(KIT_DIR)/banned.txt $(OPENROAD_RUN) scripts/check_banned.tcl
+
+# A failing one whose name stands as a key in signoff/pending is open and does
+# not stop the target. The bench fragment adds its checks to S6_OWN_CHECKS.
+S6_OWN_CHECKS += s6-final-floorplan:s6_floorplan s6-final-slvt-share:s6_slvt_share s6-scan-shift:s6_scan_shift \
+                 s6-banned:s6_banned
+
+s6-own-checks:
+	@status=0; \
+	for entry in $(S6_OWN_CHECKS); do \
+	  target=$${entry%%:*}; key=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory $$target; then echo "own check $$key: pass"; \
+	  elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "own check $$key: FAIL, open in signoff/pending"; \
+	  else echo "own check $$key: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-s6: s6-gds
+	@mkdir -p $(S6_BUILD); if $(MAKE) --no-print-directory s6-own-checks; then s=0; else s=1; fi; echo $$s > $(S6_BUILD)/own_checks.status
+	@status=$$(cat $(S6_BUILD)/own_checks.status); \
+	$(SIGNOFF) run signoff/$(S6_BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+release-s6:
+	$(SIGNOFF) run signoff/$(S6_BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_s6
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+views-s6:
+	@$(S6_MAKE) view-files VIEW_DB=$(S6_BUILD)/6_final.odb VIEW_RULES=$(ECO_RULES)
+
+model-accuracy-s6:
+	@$(S6_MAKE) model-accuracy-files VIEW_DB=$(S6_BUILD)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+# The derivative's flow through global placement, its floorplan check and the
+# early sign-off
+ci-s6: $(S6_SRC)/patched $(KIT_DIR)/libs.txt
+	@$(S6_MAKE) ci-floorplan
+	$(SIGNOFF) run signoff/$(S6_BLOCK).toml --early $(S6_BUILD)/3_global_place.odb --out build/signoff/s6_early
+
+CI_TARGETS += ci-s6

@@ -144,7 +144,9 @@ foreach inst [$top getInsts] {
 }
 check [expr {$cells_inside == 0}] "no cell inside a macro halo ($cells_inside found)"
 set partial [llength [lmap blockage [$top getBlockages] { if {[$blockage getMaxDensity] <= 0 || [$blockage getMaxDensity] >= 100} continue; set blockage }]]
-check [expr {$partial == [llength [concat $range_rams $landing_rams $count_rams]] / 2}] "partial blockage in each pin channel ($partial)"
+set caps [expr {[info exists manager_density] ? 1 : 0}]
+check [expr {$partial == [llength [concat $range_rams $landing_rams $count_rams]] / 2 + $caps}] \
+    "partial blockage in each pin channel and $caps density caps ($partial)"
 
 # ------------------------------------------------------------------------------
 # Pins and layers

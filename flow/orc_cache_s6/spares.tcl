@@ -79,6 +79,7 @@ proc free_point {x y} {
 set width  [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
 set count  0
+set untouched {}
 for {set row 0} {$row < $spare_rows} {incr row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
         set x [expr {[$core xMin] + int(($column + 0.5) * $width / $spare_columns)}]
@@ -97,8 +98,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
             foreach pin [$gate getITerms] {
                 if {[$pin isInputSignal]} { $pin connect $tie_net }
             }
-            $gate setDoNotTouch 1
             lappend members $gate
+            lappend untouched $gate
         }
 
         set flop [odb::dbInst_create $top [$db findMaster $spare_flop] spare_${cluster}_flop]
@@ -118,4 +119,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         }
     }
 }
+
+# Supplies join before dont_touch, which global_connect skips
+global_connect
+foreach gate $untouched { $gate setDoNotTouch 1 }
 puts "spares: $count clusters of [llength $spare_gates] gates, one flop and a tie"
