@@ -236,29 +236,33 @@ signoff-frozen: $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
-# The frozen block, then the kit update's ECO on its final database (eco/eco.mk),
+# The six-slot derivative (s6/s6.mk) runs beside the rest from the start. The
+# frozen block, then the kit update's ECO on its final database (eco/eco.mk),
 # each signed off against its own configuration. Once the frozen GDS is
 # written, its own checks and sign-off run beside the ECO's stages, which
 # start from the same final database; the ECO's sign-off follows. The ECO
 # runs even when the frozen block's sign-off fails, and the target fails if
 # either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
 signoff:
-	@$(MAKE) --no-print-directory $(BUILD)/6_final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	wait $$frozen || status=1; \
-	$(MAKE) --no-print-directory eco2 & functional=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$functional || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-s6 & derivative=$$!; \
+	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds; then \
+	  $(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
+	  $(MAKE) --no-print-directory eco || status=1; \
+	  wait $$frozen || status=1; \
+	  $(MAKE) --no-print-directory eco2 & functional=$$!; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  wait $$functional || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	else status=1; fi; \
+	wait $$derivative || status=1; \
 	exit $$status
 
-# The release bars of the sign-off command on both configurations, each into
+# The release bars of the sign-off command on every configuration, each into
 # a folder of its own. Each needs the record of its configuration's last
 # signoff run --record (make signoff), and reads the built databases as they
 # are: it builds nothing.
-release: release-frozen release-eco release-eco2
+release: release-frozen release-eco release-eco2 release-s6
 
 release-frozen:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release
