@@ -435,93 +435,100 @@ proc move_clock_input {unit taps low high goal reach} {
     return 1
 }
 
-set port_pins {}
-foreach pin [port_register_pins] {
-    set inst [$top findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "port register [file dirname $pin] not found" }
-    if {[clock_port [[$inst findITerm CLK] getNet]] eq "clk"} { lappend port_pins [list $pin $inst] }
-}
-set port_moves 0
-set port_buffers_removed 0
-set port_removed {}
-set moves_of {}
-set T $port_skew_target
-proc moves {inst} { expr {[dict exists $::moves_of $inst] ? [dict get $::moves_of $inst] : 0} }
-for {set pass 1} {$pass <= $port_passes} {incr pass} {
-    set ungated_taps [net_taps [tree_nets clk 0]]
-    set times [lmap entry $port_pins { corner_arrival [lindex $entry 0] slow }]
-    set port_mean [mean $times]
-    set units {}
-    foreach entry $port_pins time $times {
-        dict lappend units [clock_unit [lindex $entry 1]] [list [lindex $entry 1] [expr {$time - $port_mean}]]
-    }
-    set off 0
-    set moved 0
-    set early {}
-    dict for {unit members} $units {
-        set offsets [lmap member $members { lindex $member 1 }]
-        set latest [tcl::mathfunc::max {*}$offsets]
-        set earliest [tcl::mathfunc::min {*}$offsets]
-        if {$latest <= $T && $earliest >= -$T} continue
-        incr off
-        set gate [string match ICG* [[$unit getMaster] getName]]
-        # A gate, or an ungated register, moves as a whole where its port
-        # registers' spread allows and it has not moved twice
-        if {$latest - $earliest <= 2 * $T && [moves $unit] < 2} {
-            if {[move_clock_input $unit $ungated_taps [expr {-$T - $earliest}] [expr {$T - $latest}] \
-                    [expr {-($latest + $earliest) / 2}] [expr {$gate ? $port_gate_reach : $leaf_reach}]]} {
-                dict incr moves_of $unit
-                incr moved
-                continue
+# The pass runs at the top level, where the tree's state lives
+proc port_register_pass {} {
+    uplevel #0 {
+        set port_pins {}
+        foreach pin [port_register_pins] {
+            set inst [$top findInst [file dirname $pin]]
+            if {$inst eq "NULL"} { error "port register [file dirname $pin] not found" }
+            if {[clock_port [[$inst findITerm CLK] getNet]] eq "clk"} { lappend port_pins [list $pin $inst] }
+        }
+        set port_moves 0
+        set port_buffers_removed 0
+        set port_removed {}
+        set moves_of {}
+        set T $port_skew_target
+        proc moves {inst} { expr {[dict exists $::moves_of $inst] ? [dict get $::moves_of $inst] : 0} }
+        for {set pass 1} {$pass <= $port_passes} {incr pass} {
+            set ungated_taps [net_taps [tree_nets clk 0]]
+            set times [lmap entry $port_pins { corner_arrival [lindex $entry 0] slow }]
+            set port_mean [mean $times]
+            set units {}
+            foreach entry $port_pins time $times {
+                dict lappend units [clock_unit [lindex $entry 1]] [list [lindex $entry 1] [expr {$time - $port_mean}]]
             }
-        }
-        if {!$gate} {
-            puts [format "  %s: %.1f ps off, no tap" [$unit getName] [expr {$latest > $T ? $latest : $earliest}]]
-            continue
-        }
-        # Otherwise each register off the window moves within the gate's tree;
-        # an early one without a tap there waits for delay buffers
-        set taps [net_taps [gated_nets $unit]]
-        lappend taps [list [$unit findITerm GCLK] $unit {*}[center $unit]]
-        foreach member $members {
-            lassign $member register offset
-            if {abs($offset) <= $T || [moves $register] >= 2} continue
-            if {[move_clock_input $register $taps [expr {-$T - $offset}] [expr {$T - $offset}] [expr {-$offset}] $leaf_reach]} {
-                dict incr moves_of $register
-                incr moved
-            } elseif {$offset < 0} {
-                dict lappend early [[$register findITerm CLK] getNet] [list $register $offset]
-            } else {
-                puts [format "  %s: %.1f ps off, no tap below %s" [$register getName] $offset [$unit getName]]
+            set off 0
+            set moved 0
+            set early {}
+            dict for {unit members} $units {
+                set offsets [lmap member $members { lindex $member 1 }]
+                set latest [tcl::mathfunc::max {*}$offsets]
+                set earliest [tcl::mathfunc::min {*}$offsets]
+                if {$latest <= $T && $earliest >= -$T} continue
+                incr off
+                set gate [string match ICG* [[$unit getMaster] getName]]
+                # A gate, or an ungated register, moves as a whole where its port
+                # registers' spread allows and it has not moved twice
+                if {$latest - $earliest <= 2 * $T && [moves $unit] < 2} {
+                    if {[move_clock_input $unit $ungated_taps [expr {-$T - $earliest}] [expr {$T - $latest}] \
+                            [expr {-($latest + $earliest) / 2}] [expr {$gate ? $port_gate_reach : $leaf_reach}]]} {
+                        dict incr moves_of $unit
+                        incr moved
+                        continue
+                    }
+                }
+                if {!$gate} {
+                    puts [format "  %s: %.1f ps off, no tap" [$unit getName] [expr {$latest > $T ? $latest : $earliest}]]
+                    continue
+                }
+                # Otherwise each register off the window moves within the gate's tree;
+                # an early one without a tap there waits for delay buffers
+                set taps [net_taps [gated_nets $unit]]
+                lappend taps [list [$unit findITerm GCLK] $unit {*}[center $unit]]
+                foreach member $members {
+                    lassign $member register offset
+                    if {abs($offset) <= $T || [moves $register] >= 2} continue
+                    if {[move_clock_input $register $taps [expr {-$T - $offset}] [expr {$T - $offset}] [expr {-$offset}] $leaf_reach]} {
+                        dict incr moves_of $register
+                        incr moved
+                    } elseif {$offset < 0} {
+                        dict lappend early [[$register findITerm CLK] getNet] [list $register $offset]
+                    } else {
+                        puts [format "  %s: %.1f ps off, no tap below %s" [$register getName] $offset [$unit getName]]
+                    }
+                }
             }
+            # Early registers of one leaf net share a chain of delay buffers ahead of
+            # their clock pins, of the balance step each
+            if {[dict size $early]} { estimate_parasitics -placement }
+            dict for {net members} $early {
+                set offset [mean [lmap member $members { lindex $member 1 }]]
+                set count [expr {max(1, round(-$offset / $step))}]
+                set pins [lmap member $members { format %s/CLK [[lindex $member 0] getName] }]
+                set x [mean [lmap member $members { um [lindex [center [lindex $member 0]] 0] }]]
+                set y [mean [lmap member $members { um [lindex [center [lindex $member 0]] 1] }]]
+                for {set index 0} {$index < $count} {incr index} {
+                    insert_buffer -buffer_cell $balance_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_balance
+                    set buffer [[driver_of [[[lindex $members 0 0] findITerm CLK] getNet]] getInst]
+                    set pins [list "[$buffer getName]/A"]
+                    incr balance_count
+                }
+                foreach member $members { dict incr moves_of [lindex $member 0] }
+                puts [format "  %d registers of %s: %.1f ps early, %d delay buffers" [llength $members] [$net getName] $offset $count]
+                incr moved
+            }
+            puts [format "port register pass %d: mean %.1f ps at the slow corner, %d clock units off, %d moves" $pass $port_mean $off $moved]
+            incr port_moves $moved
+            if {!$moved} break
+            detailed_placement
+            estimate_parasitics -placement
+            sta::worst_slack -max
         }
     }
-    # Early registers of one leaf net share a chain of delay buffers ahead of
-    # their clock pins, of the balance step each
-    if {[dict size $early]} { estimate_parasitics -placement }
-    dict for {net members} $early {
-        set offset [mean [lmap member $members { lindex $member 1 }]]
-        set count [expr {max(1, round(-$offset / $step))}]
-        set pins [lmap member $members { format %s/CLK [[lindex $member 0] getName] }]
-        set x [mean [lmap member $members { um [lindex [center [lindex $member 0]] 0] }]]
-        set y [mean [lmap member $members { um [lindex [center [lindex $member 0]] 1] }]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $balance_buffer -load_pins $pins -location [list $x $y] -buffer_name clock_balance
-            set buffer [[driver_of [[[lindex $members 0 0] findITerm CLK] getNet]] getInst]
-            set pins [list "[$buffer getName]/A"]
-            incr balance_count
-        }
-        foreach member $members { dict incr moves_of [lindex $member 0] }
-        puts [format "  %d registers of %s: %.1f ps early, %d delay buffers" [llength $members] [$net getName] $offset $count]
-        incr moved
-    }
-    puts [format "port register pass %d: mean %.1f ps at the slow corner, %d clock units off, %d moves" $pass $port_mean $off $moved]
-    incr port_moves $moved
-    if {!$moved} break
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack -max
 }
+
+port_register_pass
 puts "port registers: $port_moves clock pins moved, $port_buffers_removed idle buffers removed"
 
 # ------------------------------------------------------------------------------
@@ -749,6 +756,13 @@ scan_order::gate_enables
 scan_order::by_leaf [report_file 4_2_scan_chains.txt]
 detailed_placement
 estimate_parasitics -placement
+
+# The reorder puts other registers at the chain ends, so a block whose pass
+# takes scan_out runs it again on them
+if {[info exists port_pass_after_scan] && $port_pass_after_scan} {
+    port_register_pass
+    puts "port registers after the scan order: $port_moves clock pins moved"
+}
 
 # ------------------------------------------------------------------------------
 # Hold guard

@@ -34,10 +34,6 @@ set tap_distance 25
 # Most cells allowed in a macro pin channel, in percent
 set channel_density 50
 
-# Line manager area in the north band, west of the count strip
-set manager_pattern u_line_manager.*
-set manager_density 35
-set manager_gap     10.0
 
 # Line and count macros pair up west member first, tags face the header pins
 set pair_orient {MY R0}
@@ -143,31 +139,6 @@ place_pairs $count_rams $strip_x [expr {$core_y1 - $count_height}] $count_channe
 # for the wires that leave the count pins
 set strip_box [odb::dbBlockage_create $top [dbu $strip_x] [dbu [expr {$row_y + $line_height}]] \
     [dbu [expr {$strip_x + $strip_width}]] [dbu [expr {$core_y1 - $count_height}]]]
-
-# ------------------------------------------------------------------------------
-# Line manager
-# ------------------------------------------------------------------------------
-
-# The line manager's state is some 2,600 flops in arrays whose read and write
-# logic ties them closely, so the placer packs them to its density target, five
-# times the rest of the block, and that square decides the route's time. The
-# north band west of the count strip, beside the posts and APB pins that they
-# serve, gets a density cap. A fence of their own made global placement
-# diverge, and a cap over a box sized for the flops alone moved the clump west.
-set manager_area 0.0
-foreach inst [$top getInsts] {
-    if {![string match $manager_pattern [$inst getName]]} continue
-    set master [$inst getMaster]
-    set manager_area [expr {$manager_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set band_y0       [expr {$row_y + $line_height + $count_gap}]
-set band_height   [expr {$core_y1 - $band_y0}]
-set manager_x1    [expr {$strip_x - $manager_gap}]
-set manager_x0    $core_x0
-set manager_box   [odb::dbBlockage_create $top [dbu $manager_x0] [dbu $band_y0] [dbu $manager_x1] [dbu $core_y1]]
-$manager_box setMaxDensity $manager_density
-puts [format "line manager area: %.0f um2 of cells, %.1f x %.1f um at x %.1f, at most %d%%" \
-    $manager_area [expr {$manager_x1 - $manager_x0}] $band_height $manager_x0 $manager_density]
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -4,8 +4,12 @@
 
 source flow/orc_cache/place.tcl
 
-# The derivative's cells take a fifth of the free area, so a lower target
-# spreads every cluster without crowding
+# The line manager's flop arrays, tied closely by their read and write logic,
+# are packed to the target, which was 0.60 in the densest 10 um square at the
+# frozen 0.62 against 0.12 on average (run s6-1). At 0.45 they stay compact
+# under their clock gates. A fence of their own made global placement diverge,
+# and a density cap over the north band spread each gated set so far that the
+# global route added 206 ps to one gated branch at FF (runs/s6_1.rst).
 set place_density 0.45
 
 # Spare cells go in once global placement has spread the logic
