@@ -503,6 +503,7 @@ largest allowed, the frozen RTL gives 22,634 synthesized cells (20,800 without b
 taps, and 32,930 after the tree, hold buffers and repair at global routing (run signoff-1). The block is
 therefore well under the estimate with ``SLOTS`` at its maximum, and the planned size is corrected to about
 33,000 placed cells. ``SLOTS`` stays at 8. No logic is added to reach a size.
+The six-slot derivative ``orc_cache_s6`` of section 11 builds the same RTL at ``SLOTS = 6``.
 
 9 Late kit update
 -----------------
@@ -716,3 +717,220 @@ the frozen RTL.
 The frozen block and the kit update (release 1.0) can give ``duplicate`` to a header of a newly refilled queue
 pair inside a held range of the evicted one. The release 1.1 database gives ``miss``. Every other outcome is the
 same in all three.
+
+11 Six-slot derivative
+----------------------
+
+``orc_cache_s6`` is the release 1.1 block built at ``SLOTS = 6``. Its ports, pipeline and latency are those of
+the frozen block, and it has six landing banks and six count banks in place of eight, 20 macros in all. Unlike
+the frozen block and its ECOs, it is laid out on the kit update's views (section 9.3) from synthesis on, and it has
+an outline, a floorplan, a clock tree and spare cells of its own. Run s6-1 reached the clock tree, and the
+figures below are from it. Its timing figures rest on the macros' typical-only views and are estimates.
+
+11.1 Sources
+~~~~~~~~~~~~
+
+Make builds the derivative from a patched copy of the frozen RTL, bench and models under
+``build/orc_cache_s6/src/`` (``s6/s6.mk``). The release 1.1 patches are applied first and give the stale marks
+and the held mask of section 10.1. The derivative's own patch (``s6/rtl.patch``) then sets the default of
+``SLOTS`` to 6 in the top module. ``SLOTS`` sets the number of landing and count banks, one of each per slot, and
+the width of the live and held masks, while the tag and range banks do not depend on it. Slots are numbered 0 to
+5, and the slot count in ``STATUS`` bits 11:8 reads 6. The macros are listed below.
+
+===============================  ======================  =====
+Contents                         Macro                   Count
+===============================  ======================  =====
+Tags, one bank per way           ``fakeram7_64x28``      4
+Line words 0 to 3                ``fakeram_256x128``     4
+Landing entries, one per slot    ``fakeram_256x128``     6
+Byte counts, one per slot        ``fakeregfile_128x64``  6
+===============================  ======================  =====
+
+Each settings file in ``flow/orc_cache_s6/`` except the floorplan sources the frozen block's file of the same stage
+and changes only what it names, while the floorplan and the spare cells have scripts of their own. Synthesis,
+placement and routing load the updated Liberty, wire RC and extraction rules (``eco/kit_update.tcl``), and the
+sign-off configuration ``signoff/orc_cache_s6.toml`` loads the updated views at every corner. Synthesis gives
+21,859 cells, 20 of them macros, with 4,683 flip-flops and no banned cell.
+
+11.2 Outline
+~~~~~~~~~~~~
+
+The core is sized as in section 7.1. Cells after the scan swap and macros fill 52% of a 2:1 core whose height is
+rounded up to the 2.16 um macro grid, and the core margin is 2.16 um. The outline is given in the table below.
+
+====================================  ======================
+Item                                  Value
+====================================  ======================
+Standard-cell area after scan swap    3,234.1 um2
+Macro area                            16,081.3 um2
+Core at exactly 52%                   272.56 x 136.28 um
+Core                                  276.48 x 138.24 um
+Die                                   280.80 x 142.56 um
+Die area                              40,030.8 um2
+Utilization at floorplan              50.5%
+====================================  ======================
+
+The height of 136.28 um rounds up to 64 steps of 2.16 um, which brings utilization to 50.5%. The die area lies in
+the specification's window of 38,770 to 40,100 um2, 69 um2 below its top. The next step of the grid would give a
+die of 285.12 x 144.72 um (41,263 um2), outside the window, so the cells after the scan swap must stay below
+3,793 um2, 559 um2 more than now. At placement cells and macros fill 52% of the core, and 54% after the tree.
+
+11.3 Macro placement and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan follows section 7.2. Headers enter west and descriptors leave east, so the row of 256x128 macros
+runs from the range pairs in the west to the landing pairs in the east, with the tag column west of them. Read
+posts and APB sit north and the context link sits south. The count strip is flush with the north edge, and the
+row sits just below it, so that the context logic keeps the whole band that is left in the south. The script
+puts the row at
+
+``row_y = core_y0 + floor((138.24 - 33.6 - 2.16 - 84.0) / 1.08) x 1.08 = 2.16 + 17 x 1.08 = 20.52 um``
+
+where 33.6 um is the strip, 2.16 um the least gap under it and 1.08 um the row step. The 138.24 um of core height
+therefore divide into the bands below, from north to south.
+
+=========================  ==========  =====================  ==============================================
+Band                       Height      y                      Contents
+=========================  ==========  =====================  ==============================================
+Count strip                33.60 um    106.80 to 140.40 um    Six count banks in three pairs
+Gap                        2.28 um     104.52 to 106.80 um    Wires from the count pins
+Macro row                  84.00 um    20.52 to 104.52 um     Range and landing pairs, tag column
+South band                 18.36 um    2.16 to 20.52 um       Context logic under the context pins
+=========================  ==========  =====================  ==============================================
+
+The gap is 2.16 um plus the 0.12 um that the row step leaves over. Over the strip's width it carries a hard
+placement blockage, which turns soft after global placement as every blockage of the flow does. West of the strip
+the north band holds the allocator, the registers and the line manager's arrays (section 11.4). The macros sit at
+y = 20.544 um on the M4 track grid.
+
+The width is shared out from west to east. Each pair is two 16.72 um macros on either side of a 10 um pin
+channel, 43.44 um in all, the west member mirrored so that both face the channel, and each channel is capped at
+50% cell density. The core width less the 14.63 um tag column and five pairs leaves 44.65 um, of which the west
+zone takes 45%, the compare gap 25% and the east zone the other 30%. The zones are listed below, and the placed
+widths differ because each macro's x is rounded up to the 0.432 um grid of sites and M5 tracks.
+
+================  ======================  ====================  ==============================================
+Zone              Width from the shares   Placed x              Contents
+================  ======================  ====================  ==============================================
+West zone         20.09 + 14.63 um        2.16 to 37.15 um      Header pins, tag banks at x 9.50 to 24.13 um,
+                                                                input registers and tag compare
+Range pairs       2 x 43.44 um            37.15 to 124.29 um    Line words 0 to 3
+Compare gap       11.16 um                124.29 to 135.65 um   Range compare
+Landing pairs     3 x 43.44 um            135.65 to 266.42 um   Landing banks 0 to 5
+East zone         13.40 um                266.42 to 278.64 um   64-bit add, descriptor logic and pins
+================  ======================  ====================  ==============================================
+
+The four tag banks are stacked 2.16 um apart about the row's middle height, at y 47.28 to 77.76 um. The strip is
+three pairs of 8.36 um banks around 10 um channels, 80.16 um wide, centred over the landing pairs. Its box spans x
+160.85 to 241.01 um and the banks are placed at x 161.14 to 242.50 um, inside the landing pairs' 135.65 to 266.42
+um, with the byte-count loop beside them. The count banks of a pair face their own channel. Header and descriptor
+pins span the row's height on the west and east edges, APB pins take x 2.16 to 49.85 um of the north edge and the
+read posts x 49.85 to 151.14 um, both west of the strip, and the context link spans the south edge.
+
+11.4 Line manager
+~~~~~~~~~~~~~~~~~
+
+The line manager holds 2,648 flops in arrays whose read and write logic ties them closely. The placer therefore
+draws them to the north-west and packs them at its target density, five times the density of the rest of the
+frozen block, and the detailed router spends most of its time in that corner (run records Route time 2 and Route
+time 3). At the frozen target of 0.62 the densest 10 um square of run s6-1 held 0.60 of its free area in cells,
+against 0.12 on average.
+
+The derivative's cells need only 0.26 of the free area (GPL-1004), so global placement works to a target of 0.45
+in place of 0.62. The line manager keeps its place in the north band west of the count strip, beside the posts
+and APB that it serves, and its arrays stay compact under their clock gates at that density. In run s6-2 the
+densest square after global placement held 0.45. Three designs that gave the arrays a place of their own failed
+in run s6-1, as listed below.
+
+==========================================  ===================================================================
+Design                                      Outcome in run s6-1
+==========================================  ===================================================================
+Padding on the flop arrays                  Global placement ignores it (densest square 0.59 with and without),
+                                            and the legalizer moved no cell more for it
+Exclusive fence for ``u_line_manager``      Global placement diverged (GPL-0305), overflow stuck at 101%
+Density cap of 35% over a box sized for     The clump moved west of the box at 0.60
+the flops alone
+Density cap of 35% over the whole north     Densest square 0.48 after placement, but each gated set spread
+band west of the strip, target 0.45         over up to 140 um, and the global route's parasitics added 206 ps
+                                            of clock latency to one gated branch at FF (1,416 hold misses,
+                                            worst -196 ps)
+==========================================  ===================================================================
+
+11.5 Power grid
+~~~~~~~~~~~~~~~
+
+The grid is the frozen block's, with the pitches and widths of section 7.3, and ``flow/orc_cache_s6/pdn.tcl``
+only sources the frozen file. Each load keeps its density, 9.1 uW/um2 at the tag banks, 7.1 uW/um2 in the count
+strip and 2.5 uW/um2 in the row. The macros draw 50.2 mW in place of 61.2 mW, because two landing banks and two
+count banks go, and the strip carries 12 mW over 80.16 um in place of 16 mW over 106.88 um. The closed-form drop
+over the strip is set by its density and the strap pitches and stays at 4.2 mV. The frozen block's solver figures
+(10.6 mV at the tag banks, 8.2 mV at the count banks, 2.2 mV in the row and 6.2 mV in the logic) are therefore
+taken as upper estimates for the derivative, whose worst drop is then 1.7% against 2% (12.6 mV). No solver run has
+been made on the derivative, and the sign-off IR check stands over these estimates.
+
+11.6 Clock tree
+~~~~~~~~~~~~~~~
+
+The tree takes the frozen settings of section 7.4 with one change. In functional mode each chain's last flop
+drives ``scan_out``, so sign-off counts it among the port registers. The frozen block's port-register pass leaves
+out every scan port, and its last flop on ``scan_out[6]`` keeps only 4.1 ps of the port-skew window. The
+derivative's pass leaves out only ``clk``, ``apb_clk``, ``scan_en`` and ``scan_in``, so the registers behind
+``scan_out`` are balanced with the others.
+
+The chains are stitched again by clock leaf after the pass (section 5.4), so other flops end them. In run s6-1 the
+flop that then ended chain 2 (``u_line_manager.set_state[62].set_live[22]``) arrived 85.8 ps before the port
+registers' mean at SS, outside the window of 58.8 ps. The derivative therefore runs the pass a second time after
+the reorder, on the chains' new ends. The frozen block sets neither, and its tree stage gives the same database
+byte for byte.
+
+11.7 Scan
+~~~~~~~~~
+
+Scan is as in section 5.4. After the tree of run s6-1 there are eight chains on ``clk`` of 575 or 576 flops and one
+on ``apb_clk`` of 104, 4,707 flops in all. The spare flops are scan flops and are stitched into the ``clk`` chains
+like any other.
+
+11.8 Spare cells
+~~~~~~~~~~~~~~~~
+
+The derivative carries spare cells for metal-only fixes, which ``flow/orc_cache_s6/spares.tcl`` places once
+global placement has spread the logic. There are 24 clusters, one at each point of a grid of 8 columns and 3 rows
+over the core, each moved to the nearest point at least 2 um off a macro. A cluster contains the cells below, all
+LVT.
+
+==================================================  ======  ==========================================
+Cells                                               Count   Connection
+==================================================  ======  ==========================================
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,      8       Inputs tied low, ``dont_touch``
+``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``
+``SDFHx1``                                          1       D tied low, on ``clk`` and ``scan_en``
+``TIELOx1``                                         1       Drives the cluster's low net
+==================================================  ======  ==========================================
+
+The gates are ``dont_touch`` so that no repair removes them. The flop is left free, because the tree builder
+stops on a ``dont_touch`` sink, and after the tree each spare flop hangs on a leaf buffer. The script places 240
+cells, and the placement's tie repair gives each spare flop a tie of its own, so 264 cells are spare at
+placement, 1.1% of the 23,254 placed cells of run s6-1.
+
+11.9 Stage budgets on the kit update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit update's slower cells and wires are already in the derivative's figures, so its budget for each stage is
+positive setup slack at SS at sign-off. The flow keeps the plan's guard of section 8 all the same. Placement
+repairs to 120 ps above zero, and the tree, global route and route repair add 120 ps to the setup uncertainty at
+the clock pins that end the range compare, the 64-bit add and the byte-count loop (172 pins in run s6-1). The worst
+path of each stage at SS is given below in ps.
+
+=========================  ==============================  ===========  ==========
+Stage                      Budget                          Placement    Tree
+=========================  ==============================  ===========  ==========
+t+4 R5 range compare       Positive, repaired with guard   122.8        124.1
+t+5 R6 landing select      Positive                        375.7        287.5
+t+6 R7 64-bit add          Positive, repaired with guard   190.0        133.8
+t+6 byte-count loop        Positive, repaired with guard   124.1        31.5
+=========================  ==============================  ===========  ==========
+
+After the tree the byte-count loop keeps 31.5 ps, less than the guard. Its worst path, from ``r6_count[0]`` to
+the write data of ``u_count_ram[5]``, carries five ``BUFx2`` hold buffers that the hold repair added after the
+guarded setup repair. Setup after the tree is +1.1 ps at SS and hold +9.8 ps at FF. SLVT cells are 0.1% of cells
+at placement. Run s6-1 gives no routed figures.

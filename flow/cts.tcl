@@ -760,6 +760,7 @@ estimate_parasitics -placement
 # The reorder puts other registers at the chain ends, so a block whose pass
 # takes scan_out runs it again on them
 if {[info exists port_pass_after_scan] && $port_pass_after_scan} {
+    sta::worst_slack -max
     port_register_pass
     puts "port registers after the scan order: $port_moves clock pins moved"
 }
