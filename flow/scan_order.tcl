@@ -110,11 +110,15 @@ proc scan_order::chain_walk {leaves start} {
     return $order
 }
 
-# A synchronizer first stage at the end changes places with the flop before it
+# A synchronizer first stage at the end changes places with the flop before it,
+# as does any flop that the block keeps off the chain ends
 proc scan_order::keep_sync_off_end {order} {
     set last [expr {[llength $order] - 1}]
+    set patterns [list $scan_order::sync_first_stage]
+    if {[info exists scan_order::chain_end_excluded]} { lappend patterns {*}$scan_order::chain_end_excluded }
     for {set index $last} {$index > 0} {incr index -1} {
-        if {![string match $scan_order::sync_first_stage [[lindex $order $last 0] getName]]} { return $order }
+        set name [[lindex $order $last 0] getName]
+        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} { return $order }
         set order [lreplace $order $index-1 $index [lindex $order $index] [lindex $order $index-1]]
     }
     error "every flop of a chain is a synchronizer first stage"

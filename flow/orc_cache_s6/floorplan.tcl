@@ -14,6 +14,8 @@ set macro_halo    1.08
 set pair_channel  10.0
 set count_channel 10.0
 set tag_gap       2.16
+set tag_anchor    {6.048 48.384}
+set strap_period  10.8
 set count_gap     2.16
 set row_step      1.08
 
@@ -122,6 +124,12 @@ set east_x    [place_pairs $landing_rams $landing_x $row_y $pair_channel]
 
 set tag_x [expr {$core_x0 + $west_zone * $tag_position}]
 set tag_y [expr {$row_y + ($line_height - 4 * $tag_height - 3 * $tag_gap) / 2}]
+
+# The tag banks draw the most current per area. The column keeps the frozen
+# block's place against the M5 and M6 straps, which repeat every 10.8 um, so
+# that as many straps cross each bank.
+set tag_x [expr {[lindex $tag_anchor 0] + round(($tag_x - [lindex $tag_anchor 0]) / $strap_period) * $strap_period}]
+set tag_y [expr {[lindex $tag_anchor 1] + round(($tag_y - [lindex $tag_anchor 1]) / $strap_period) * $strap_period}]
 foreach ram $tag_rams {
     place_at $ram $tag_x $tag_y $tag_orient
     set tag_y [expr {$tag_y + $tag_height + $tag_gap}]

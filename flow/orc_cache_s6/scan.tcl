@@ -3,3 +3,6 @@
 # ==============================================================================
 
 source flow/orc_cache/scan.tcl
+
+# A spare flop at a chain end would hold scan_out at 0 in functional mode
+set chain_end_excluded {spare_*}

@@ -24,6 +24,8 @@ set spare_rows    3
 
 set top   [ord::get_db_block]
 set db    [ord::get_db]
+set cluster_width 0
+foreach master [concat $spare_gates $spare_flop $spare_tie] { incr cluster_width [[$db findMaster $master] getWidth] }
 set core  [$top getCoreArea]
 set row_h [[lindex [$top getRows] 0] getBBox]
 set row_h [expr {[$row_h yMax] - [$row_h yMin]}]
@@ -43,6 +45,7 @@ if {$enable_net eq "NULL"} { error "spares: no scan flop to take scan_en from" }
 # Free points
 # ------------------------------------------------------------------------------
 
+# Macros and the pin channels between them, where the macro pins escape
 set blocked {}
 foreach inst [$top getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -50,13 +53,17 @@ foreach inst [$top getInsts] {
     lappend blocked [list [expr {[$box xMin] - [dbu 2.0]}] [expr {[$box yMin] - [dbu 2.0]}] \
                           [expr {[$box xMax] + [dbu 2.0]}] [expr {[$box yMax] + [dbu 2.0]}]]
 }
+foreach blockage [$top getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 proc is_free {x y} {
     foreach box $::blocked {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
     }
-    expr {$x > [$::core xMin] + [dbu 3.0] && $x < [$::core xMax] - [dbu 12.0] &&
+    expr {$x > [$::core xMin] + [dbu 3.0] && $x < [$::core xMax] - [dbu 3.0] - $::cluster_width &&
           $y > [$::core yMin] + [dbu 3.0] && $y < [$::core yMax] - [dbu 3.0]}
 }
 
@@ -66,7 +73,7 @@ proc free_point {x y} {
         foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 -1 1 -1 -1 1} {
             set px [expr {$x + $dx * [dbu $step]}]
             set py [expr {$y + $dy * [dbu $step]}]
-            if {[is_free $px $py]} { return [list $px $py] }
+            if {[is_free $px $py] && [is_free [expr {$px + $::cluster_width}] $py]} { return [list $px $py] }
         }
     }
     error "spares: no free point near [um $x] [um $y]"
