@@ -388,7 +388,107 @@ Bench tests are named as in ``+test=NAME`` of the patched bench (``eco/eco2/tb.p
      - Sign-off equivalence check of ``signoff/orc_cache_eco2.toml``
      - passes: the equivalence check of run eco2-2's ``signoff run --record`` proved the release 1.1 database against the patched copy's netlist (6 of 6 items, with ``scan_en`` = 0)
 
-8 Not adopted
+8 Six-slot derivative review
+----------------------------
+
+The plan's section 11 was reviewed against the requirements by working concrete cases through the placed and
+clock-tree databases of the derivative run that was in progress at the time, and through its stage reports and
+logs. No stage was run for the review. The findings are listed in the table below. Figures marked as estimates
+were not measured by a solver or a timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S6-1
+     - The byte-count loop is padded with hold buffers. After the tree its worst path, from ``r6_count[0]`` to
+       the write data of ``u_count_ram[3]``, has 9.9 ps at SS and carries six ``BUFx2`` hold buffers of about
+       268 ps. At global route the worst path, from ``r6_bytes[2]`` to ``u_count_ram[5]``, has 44.2 ps with nine
+       hold buffers of 414 ps. The count write clocks arrive 41.7 and 45.6 ps after the launching register,
+       because the banks are clocked no earlier than their latest driver and carry the 20 ps macro hold guard.
+       Plan section 11.9 reports 31.5 ps and five buffers from an older run.
+     - high
+     - Clock the count banks at the mean arrival of their drivers, and let hold repair pad only the branches at
+       the write data pins, not the shared nets of the adder. The tree stage must leave the loop at least the
+       120 ps guard before routing.
+     - Tree-stage report of the stage paths (count loop). Sign-off slack check at SS on extracted wires.
+     - open
+   * - S6-2
+     - Plan section 11.5 takes the frozen solver figures as upper estimates, but the tag banks sit differently on
+       the grid. In the derivative each tag bank is crossed by 2 VDD M5 straps and by 2 VDD and 2 VSS M6 straps,
+       against 3, 3 and 3 in the frozen block, since the column moved from x 6.05 to 9.50 um and from y 48.38 to
+       47.28 um on the same pitches. Plan section 7.3 shows that the tag-bank drop follows the M6 straps that reach
+       the M4 supply pins (15.5 mV at 5.4 um pitch, 10.6 mV at 2.7 um). With a third fewer straps, an
+       interpolation of those two figures gives about 13 mV against 12.6 mV (an estimate). The frozen figures
+       were also taken before the kit update raised wire capacitance.
+     - high
+     - Place the tag column at the frozen block's offsets modulo the M5 and M6 pitches, so that every bank again
+       meets three straps of each rail, and run the static solver on the placed derivative before routing.
+     - Solver run on the placed derivative at SS with the specified macro powers, figures per rail in the plan.
+       Sign-off IR check.
+     - open
+   * - S6-3
+     - The port-register pass run after the scan reorder moves functional clock gates for the scan outputs. It
+       moved ``u_address.u_r6_gate.u_gate_part_1`` by -51.7 ps and ``u_gate_part_4`` by -45.8 ps, which clock 57
+       R6 registers of the landing select, the 64-bit add and the length compare, to bring the chain ends
+       ``r6_base[52]`` and ``r6_length[4]`` into the window. ``r9_valid`` stays 35.1 ps off with no tap. The tree
+       stage writes its port-skew lines before this pass, so its report does not describe the database.
+     - medium
+     - The reorder ends each ``clk`` chain on a flop of an ungated leaf within 30 ps of the port registers' mean,
+       so that the second pass has nothing to move. The port-skew lines are written after the last pass.
+     - Tree-stage clock report after the last pass. Sign-off clocks check, port skew items.
+     - open
+   * - S6-4
+     - A spare flop ends a chain. After the tree ``spare_2_flop`` is the last flop of chain 1 and drives
+       ``scan_out[1]``, which in functional mode is then constant from the first edge, since the flop's D is tied
+       low. Shift and capture are not broken by it, because a spare captures 0 and the chain's inversion count
+       holds. Not confirmed: whether the sign-off structure check reports ``scan_out[1]`` as a constant output,
+       and whether the equivalence check accepts the 24 spare registers that have no match in the synthesized
+       netlist. No final database exists yet to test either.
+     - medium
+     - A spare flop may not end a chain, as is already the rule for a synchronizer's first stage.
+     - ``signoff run --only`` of the equivalence and structure checks on the first routed derivative database.
+       Scan shift test through all nine chains.
+     - open
+   * - S6-5
+     - The spare clusters miss the logic that most needs them. 11 of the 24 clusters sit inside macro pin
+       channels (range channels 0 and 1, landing channels 0 to 2, count channels 1 and 2), where the macros'
+       M4 pins escape. Clusters 15 and 16 both sit in landing channel 2, 2.3 um apart. No cluster lies in the east
+       zone (x 266.4 to 278.6 um), which holds R8, R9 and most of R7, because the free-point test refuses the last
+       12 um of the core's east side.
+     - medium
+     - The free-point test rejects pin channels and takes the same 3 um margin on every side, so that the east
+       column lands in the east zone. Each zone holds at least one cluster.
+     - Floorplan and scan check on the placed design, counting spare clusters by zone and in channels.
+     - open
+   * - S6-6
+     - Plan section 11.3 does not describe the placement. The 258 context pins lie on M5 between x 129.8 and
+       154.6 um at 0.096 um pitch, not along the south edge. The context registers (``out_data``, ``in_data``)
+       fill the compare gap and the band below it at x 125 to 155 um. R5 (``match_offset``) sits in the south
+       band at x 86 to 132 um, and ``match_slot`` in the north band at y 107 to 110 um, so the landing select
+       crosses the row to R6 at x 198 to 247 um, y 6 to 54 um through three buffers of 34 to 38 loads. Timing
+       holds at global route (range compare 121.9 ps, landing select 196.8 ps at SS).
+     - low
+     - The plan's zone and band tables give the placed positions, or the context pins get a region under the
+       range pairs so that the compare gap keeps the comparators and R5.
+     - Global-route stage paths (range compare, landing select). Floorplan check of pin sides.
+     - open
+   * - S6-7
+     - Not confirmed: the count channels. Each holds 420 M4 pins over 33.6 um, with the die edge to the north and
+       only the 2.26 um gap and the 10.2 um mouth to the south. Global route reports no overflow on M2 to M7, but
+       no detailed route had finished.
+     - low
+     - None, unless the detailed route leaves violations in the count channels.
+     - Route stage violation count by region.
+     - open
+
+9 Not adopted
 -------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.
