@@ -355,7 +355,7 @@ Bench tests are named as in ``+test=NAME`` of the patched bench (``eco/eco2/tb.p
      - medium
      - The marks are kept, which is the safer design. Their surviving mutants, if drawn, are listed.
      - Mutants of the patched RTL
-     - no stale-mark mutant was drawn: the sign-off mutant run on the patched RTL (run eco2-1) passed both bars with two survivors, the CAPTURE term of section 6 and a compare of the old held mask at hold stage 3, slot 1, which now only hides a retired slot from the live mask. The bench check ``neighbour_way`` in ``refill_hold`` was added for it and kills it; 43 of the 64 single stage-and-slot versions of that compare still pass the bench (listed)
+     - no stale-mark mutant was drawn: the sign-off mutant run on the patched RTL (run eco2-1) passed both bars with two survivors, the CAPTURE term of section 6 and a compare of the old held mask at hold stage 3, slot 1, which now only hides a retired slot from the live mask. The bench check ``neighbour_way`` in ``refill_hold`` was added for it and kills it. It now covers every slot, and all 64 single stage-and-slot versions of that compare fail the bench, against 43 that passed before (mutant run 7). The stale marks of hold stages 1 to 4 stay unkillable
    * - ECO-5
      - In the release-hold composition ``RELEASE`` reads found 1 and count 1 although the read had completed and
        the line was being written back. Section 5 said 0 slots. Both releases behave alike, since the mask comes
@@ -363,15 +363,15 @@ Bench tests are named as in ``+test=NAME`` of the patched bench (``eco/eco2/tb.p
      - medium
      - The interface document's row for a release of a line being written back allows a count of 1 when the
        line's last read completed at the release's tag read. The design is unchanged.
-     - Bench test ``refill_hold``, release-hold trials read ``RELEASE``
-     - partly covered: found 1 is checked; count 1 was read in every aligned trial but serves to find the alignment, so it is not checked on its own
+     - Bench test ``refill_hold``, release-hold trials read ``RELEASE``; each trial whose held read gets ``duplicate`` twelve cycles after its completing header, before the refill beat, must read found 1 and 1 slot
+     - passes: 6 such trials on the patched RTL; a copy whose count leaves out slots in the completion hold list fails it (mutant run 7)
    * - ECO-6
      - The allocator's view of a held slot of a refilled line was not shown by any case: a post of the new
        queue pair must skip it (slot 1, not slot 0).
      - low
      - None needed. The allocator keeps the old held mask.
      - Bench test ``refill_hold``, trials with no header before the new queue pair's post
-     - passes for the completion hold (slot 1 in 3 of 3 checks); for the release hold the slot is printed, not checked, because the ports cannot tell whether the hold still ran at the slot choice
+     - passes for the completion hold (slot 1 in 2 of 2 checks). For the release hold the slot is printed, not checked. The slot is chosen 17 cycles after the held read's header, and the release hold ends 15 or 17 cycles after it, as the phase of the APB crossing falls. Both cases give the same record at the ports, so slot 0 and slot 1 are both correct there (mutant run 7)
    * - ECO-7
      - The plan's scan rule ("nearest scan flop") could put a ``clk`` flop on the ``apb_clk`` chain or on another
        clock leaf.

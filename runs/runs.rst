@@ -342,4 +342,5 @@ scan_order_1.rst       scan_en tree and scan chains ordered by clock leaf (runs 
 eco2_1.rst             Release 1.1 functional ECO; held-wire route trials; clean rebuild of the frozen block
 eco2_2.rst             Release 1.1 spread, routed, mended for setup and signed off; rebuild from an empty folder
 signoff_9.rst          All three databases from a clean clone by one make signoff, byte for byte
+mutants_3.rst          Release 1.1 bench: every slot of the neighbour-way test, the release-hold count
 =====================  ==========================================================

@@ -149,10 +149,11 @@ with the kit update's rules.
 - Release 1.1's worst data slew is 315.5 ps at SS against the limit of 320, at `_32589_/D`: its driver is already
   SLVT, and the hold stage neither sizes nor buffers. Its setup stage swaps flavors only, and the route, which is
   not timing driven, took one path of the 64-bit add from +101.9 to -26.0 ps before that stage (`runs/eco2_2.rst`).
-- Release 1.1 bench: 43 of the 64 single stage-and-slot versions of the old held mask's compare, which now only
-  hides a retired slot from the live mask, pass the whole bench; the stale marks of hold stages 1 to 4 cannot
-  change an outcome, so their mutants would survive too. `RELEASE`'s count in the release-hold case is read but
-  not checked on its own. The patched pipeline model takes 263 s of its 300 s limit on a loaded machine.
+- Release 1.1 bench: the stale marks of hold stages 1 to 4 cannot change an outcome, so their mutants would
+  survive. In the release-hold case the new queue pair's slot is printed but not checked, because the ports
+  cannot show whether the release hold still ran at the slot choice (mutant run 7). All 64 single
+  stage-and-slot versions of the old held mask's compare now fail the bench, and `RELEASE`'s count in the
+  release-hold case is checked. The patched pipeline model takes 263 s of its 300 s limit on a loaded machine.
 - In the release 1.0 databases (frozen block and kit update), a stray header of a newly refilled queue pair
   inside the held range of the evicted one reads `duplicate` rather than `miss`. It needs a release and a context
   store that answers with no wait, and in-contract traffic cannot reach it. Release 1.1 gives `miss`, and the
