@@ -111,15 +111,15 @@ proc scan_order::chain_walk {leaves start} {
 }
 
 # A synchronizer first stage at the end changes places with the flop before it,
-# as does any flop that the block keeps off the chain ends
+# and any flop that the block keeps off the chain ends moves back too: the
+# last flop that may end the chain goes to the end
 proc scan_order::keep_sync_off_end {order} {
-    set last [expr {[llength $order] - 1}]
     set patterns [list $scan_order::sync_first_stage]
     if {[info exists scan_order::chain_end_excluded]} { lappend patterns {*}$scan_order::chain_end_excluded }
-    for {set index $last} {$index > 0} {incr index -1} {
-        set name [[lindex $order $last 0] getName]
-        if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} { return $order }
-        set order [lreplace $order $index-1 $index [lindex $order $index] [lindex $order $index-1]]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index 0] getName]
+        if {[llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+        return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
     error "every flop of a chain is a synchronizer first stage"
 }
