@@ -36,6 +36,7 @@ all: flow
 -include eco/eco2/eco2.mk
 -include flow/views.mk
 -include s6/s6.mk
+-include s6/bench.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
