@@ -48,6 +48,8 @@ s6-latency: $(S6_BENCH_BINARY)
 s6-xcheck: $(S6_SRC)/patched
 	@$(MAKE) --no-print-directory xcheck RTL_DIR=$(S6_SRC)/rtl XCHECK_DIR=$(S6_BUILD)/xcheck
 
+S6_OWN_CHECKS += s6-xcheck:s6_xcheck s6-latency:s6_latency
+
 # ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
@@ -60,5 +62,3 @@ s6-lint: $(S6_SRC)/patched
 	  $(S6_BENCH_SOURCES) -v $(BENCH_CELLS)
 
 ci-s6: s6-lint
-
-CI_TARGETS += ci-s6
