@@ -3,6 +3,7 @@
 # ==============================================================================
 
 BLOCK      ?= orc_cache
+DESIGN_TOP ?= $(BLOCK)
 THREADS    ?= 4
 SLOTS      ?= 8
 RTL_DIR    ?= rtl
@@ -138,7 +139,7 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/final
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
-	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@.tmp $(BLOCK) && mv $@.tmp $@)
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@.tmp $(DESIGN_TOP) && mv $@.tmp $@)
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb

@@ -820,7 +820,7 @@ Landing pairs     3 x 43.44 um            135.65 to 266.42 um   Landing banks 0 
 East zone         13.40 um                266.42 to 278.64 um   64-bit add, descriptor logic and pins
 ================  ======================  ====================  ==============================================
 
-The four tag banks are stacked 2.16 um apart about the row's middle height, at y 47.28 to 77.76 um. The strip is
+The four tag banks are stacked 2.16 um apart near the row's middle height, at x 6.048 and y 48.384 um (section 11.5). The strip is
 three pairs of 8.36 um banks around 10 um channels, 80.16 um wide, centred over the landing pairs. Its box spans x
 160.85 to 241.01 um and the banks are placed at x 161.14 to 242.50 um, inside the landing pairs' 135.65 to 266.42
 um, with the byte-count loop beside them. The count banks of a pair face their own channel. Header and descriptor
@@ -865,17 +865,25 @@ strip and 2.5 uW/um2 in the row. The macros draw 50.2 mW in place of 61.2 mW, be
 count banks go, and the strip carries 12 mW over 80.16 um in place of 16 mW over 106.88 um. The closed-form drop
 over the strip is set by its density and the strap pitches and stays at 4.2 mV. The frozen block's solver figures
 (10.6 mV at the tag banks, 8.2 mV at the count banks, 2.2 mV in the row and 6.2 mV in the logic) are therefore
-taken as upper estimates for the derivative, whose worst drop is then 1.7% against 2% (12.6 mV). No solver run has
-been made on the derivative, and the sign-off IR check stands over these estimates.
+taken as estimates for the derivative, whose worst drop is then 1.7% against 2% (12.6 mV). They hold only where
+each bank meets as many straps as in the frozen block. The tag banks draw the most current per area, and a tag
+column placed by the zone shares alone sat at x 9.50 and y 47.28 um, where each bank met two VDD straps on M5 and
+on M6 against three in the frozen block. The column therefore keeps the frozen block's place against the straps,
+which repeat every 10.8 um, at x 6.048 and y 48.384 um. No solver run has been made on the derivative, and the
+sign-off IR check stands over these estimates.
 
 11.6 Clock tree
 ~~~~~~~~~~~~~~~
 
-The tree takes the frozen settings of section 7.4 with one change. In functional mode each chain's last flop
+The tree takes the frozen settings of section 7.4 with two changes. In functional mode each chain's last flop
 drives ``scan_out``, so sign-off counts it among the port registers. The frozen block's port-register pass leaves
 out every scan port, and its last flop on ``scan_out[6]`` keeps only 4.1 ps of the port-skew window. The
 derivative's pass leaves out only ``clk``, ``apb_clk``, ``scan_en`` and ``scan_in``, so the registers behind
 ``scan_out`` are balanced with the others.
+
+The count banks are clocked with the mean of the registers that drive them at FF, as the tag banks are. Clocked
+no earlier than the latest of them at SS, as in the frozen block, they drew the hold repair of their write data
+onto the byte-count loop, whose worst path carried nine hold buffers at the global route of run s6-3.
 
 The chains are stitched again by clock leaf after the pass (section 5.4), so other flops end them. In run s6-1 the
 flop that then ended chain 2 (``u_line_manager.set_state[62].set_live[22]``) arrived 85.8 ps before the port
@@ -895,7 +903,8 @@ like any other.
 
 The derivative carries spare cells for metal-only fixes, which ``flow/orc_cache_s6/spares.tcl`` places once
 global placement has spread the logic. There are 24 clusters, one at each point of a grid of 8 columns and 3 rows
-over the core, each moved to the nearest point at least 2 um off a macro. A cluster contains the cells below, all
+over the core, each moved to the nearest point that lies at least 2 um off a macro, outside the macro pin channels
+and 3 um inside every core edge, for the whole width of the cluster. A cluster contains the cells below, all
 LVT.
 
 ==================================================  ======  ==========================================
@@ -908,7 +917,9 @@ Cells                                               Count   Connection
 ==================================================  ======  ==========================================
 
 The gates are ``dont_touch`` so that no repair removes them. The flop is left free, because the tree builder
-stops on a ``dont_touch`` sink, and after the tree each spare flop hangs on a leaf buffer. The script places 240
+stops on a ``dont_touch`` sink, and after the tree each spare flop hangs on a leaf buffer. The scan stitch keeps
+spare flops off the chain ends, as it keeps synchronizer first stages, because a spare at the end would hold its
+``scan_out`` at 0 in functional mode. The script places 240
 cells, and the placement's tie repair gives each spare flop a tie of its own, so 264 cells are spare at
 placement, 1.1% of the 23,254 placed cells of run s6-1.
 

@@ -38,7 +38,7 @@ s6-src: $(S6_SRC)/patched
 # The frozen flow's stages with the derivative's settings. Its stamps also
 # hold the frozen block's settings, which it reads, and the kit update's views.
 S6_FLOW_INPUTS = $(sort $(wildcard flow/orc_cache/*.tcl)) eco/kit_update.tcl $(KIT_FILES)
-S6_MAKE        = $(MAKE) --no-print-directory BLOCK=$(S6_BLOCK) SLOTS=6 RTL_DIR=$(S6_SRC)/rtl BLOCK_INPUTS="$(S6_FLOW_INPUTS)"
+S6_MAKE        = $(MAKE) --no-print-directory BLOCK=$(S6_BLOCK) DESIGN_TOP=orc_cache SLOTS=6 RTL_DIR=$(S6_SRC)/rtl BLOCK_INPUTS="$(S6_FLOW_INPUTS)"
 S6_STAGES      = synth floorplan pdn global_place place scan cts global_route route repair final gds picture \
                  check-floorplan ci-floorplan final-floorplan final-slvt-share scan-shift routed-picture
 
