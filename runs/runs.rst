@@ -305,6 +305,58 @@ are standard cells without taps.
      - 0
      - 33,149
      - eco2_2.rst
+   * - eco2-3
+     - all three databases again on a replaced machine, byte for byte; release 1.1's own checks with the four-state
+       test, its strengthened bench; slack and hold of the final stage
+     - final, GDS and sign-off
+     - +25.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 33,149
+     - eco2_3.rst
+   * - s6-1
+     - six-slot derivative, first layout; density cap of 35% over the north band, target 0.45
+     - global route, stopped in its hold repair
+     - +0.3
+     - n/a
+     - -196.0
+     - 0
+     - n/a
+     - n/a
+     - s6_1.rst
+   * - s6-2
+     - no cap, target 0.45, count banks 40 ps behind their latest driver
+     - global route
+     - +14.1
+     - 0
+     - +3.9
+     - 0
+     - n/a
+     - 28,348
+     - s6_1.rst
+   * - s6-3
+     - count banks back to the frozen setting, port pass again after the scan reorder (118b22c)
+     - final; GDS stopped on the top cell's name
+     - +37.7
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - not kept
+     - s6_2.rst
+   * - s6-4
+     - tag column on the straps, count banks at their drivers' mean, spares off channels and chain ends
+       (52946fc), 4 threads
+     - route; route repair stopped on checkConnectivity
+     - +12.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 28,540
+     - s6_2.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -343,4 +395,6 @@ eco2_1.rst             Release 1.1 functional ECO; held-wire route trials; clean
 eco2_2.rst             Release 1.1 spread, routed, mended for setup and signed off; rebuild from an empty folder
 signoff_9.rst          All three databases from a clean clone by one make signoff, byte for byte
 mutants_3.rst          Release 1.1 bench: every slot of the neighbour-way test, the release-hold count
+s6_1.rst               Derivative placement: line manager trials, density cap, port pass on scan_out
+s6_2.rst               Derivative layout to sign-off: tree, route, route repair, sign-off and views
 =====================  ==========================================================

@@ -1,0 +1,55 @@
+Runs s6-3 to s6-5: the derivative routed and signed off
+=======================================================
+
+1 Run s6-3
+----------
+
+Run s6-3 took the flow of commit ``118b22c`` (count banks clocked as in the frozen block, the port-register pass
+run again after the scan reorder) from the tree to GDS, with ``make s6-gds THREADS=6 ROUTE_THREADS=6`` beside the
+rebuild of the released databases. The global route had no overflow, with setup +37.7 ps and hold +2.8 ps after
+its repair, and the byte-count loop at 44.2 ps. Detailed routing ended with 0 violations in 2,086 s (35 min at 6
+threads on a loaded machine). The route repair swapped 24 cells to SLVT and 5 to RVT on extracted wires and
+needed no new route. The final stage gave setup +63.0 ps and hold +5.2 ps, with the range compare at 145.6 ps,
+the landing select at 225.4 ps, the 64-bit add at 229.8 ps and the byte-count loop at 155.2 ps.
+
+The GDS stage stopped at once::
+
+  gds: no cell orc_cache_s6 in build/orc_cache_s6/6_final.def
+
+The stage named the cell by the block's name, which for the derivative is not the design's top module. The
+Makefile now passes ``DESIGN_TOP``, which is the block's name unless a block gives its own.
+
+The design review of the derivative (design review, section 8) read run s6-3's tree and global route and found,
+among others, that the byte-count loop carried nine hold buffers of 414 ps at the global route (S6-1), that the tag
+column met fewer straps than in the frozen block (S6-2), that a spare flop ended chain 1 (S6-4) and that 11 spare
+clusters sat in macro pin channels (S6-5). Commit ``9e10d1f`` answered all four.
+
+2 Run s6-4
+----------
+
+Run s6-4 took commit ``52946fc`` in a clone with a build folder of its own at 4 threads, and the same flow ran
+in the working tree at 6 threads. A second make started by mistake in the clone was stopped before its route, and
+the stages that it had touched were run again. The first scan stage stopped::
+
+  Error: scan_stitch.tcl, 125 every flop of a chain is a synchronizer first stage
+
+The swap that keeps a synchronizer off a chain's end moved only one flop, and with spare flops also kept off the
+ends, two excluded flops met at the end of one chain. The scan scripts now move the last flop that may end a chain
+to the end. The frozen scan and tree stages, run again with these scripts at 6 threads, gave ``4_1_scan.odb``
+(``31660c1cfe``) and ``4_2_cts.odb`` (``92f870d68b``) as before.
+
+At the global route the byte-count loop kept 123.3 ps (44.2 ps in run s6-3), setup was +12.7 ps and hold +10.0 ps.
+Detailed routing ended with 0 violations in 1,866 s. The route repair then found one slew miss on extracted wires,
+buffered it, and its incremental route stopped::
+
+  Error: checkConnectivity break, net ctx_in_data[16]
+  Segmentation fault
+
+The working tree's run at 6 threads stopped in the same way. The slew miss
+was on the landing select, at a net of 80 um from an ``AO22x1`` at x 161 um to an ``AO221x1`` at x 241 um::
+
+  _31150_/C   limit 304.0 (8% below 320)   slew 337.4   slack -33.4
+  net _14979_   wire capacitance 25.3 fF
+
+The global route's repair now works to a slew margin of 35% for the derivative, so that such a net is buffered
+before the detailed route, and the route repair holds the specification's 8% below the limit.

@@ -89,10 +89,10 @@ failing test, written in its commit message. None has been made; release 1.1 cha
 | Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | `signoff run`, clocks |
 | Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | met | `signoff run` |
 | Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | electrical check passes (worst 315.5 ps) | `signoff run`, electrical |
-| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | not measured apart | final stage reports |
+| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | 44.3 ps, positive (run eco2-3) | final stage reports |
 | 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | 25.8 ps, positive (the block's worst register path) | final stage reports |
-| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | not measured apart | final stage reports |
-| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | not measured apart | final stage reports |
+| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | 121.5 ps (run eco2-3) | final stage reports |
+| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | 158.1 ps (run eco2-3) | final stage reports |
 | SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | 0.1% (40 cells, counted in the final netlist) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
 | Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | unchanged (frozen check) | `make check-floorplan`, `signoff run` |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | `make check-floorplan`, frozen check |
@@ -106,7 +106,7 @@ failing test, written in its commit message. None has been made; release 1.1 cha
 | Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | `signoff run`, bench |
 | Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes (patched RTL) | `signoff run`, coverage |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | `signoff run`, mutants; `make mutant-proofs` |
-| Four-state check | no unknown control output after reset | pass | same RTL | not run on the patched RTL | `make xcheck` |
+| Four-state check | no unknown control output after reset | pass | same RTL | pass, 596 samples (run eco2-3) | `make xcheck`, `make eco2-xcheck` |
 | Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | `make model` |
 
 Figures that rest on the macros' typical-only Liberty views are estimates, and so are power and IR drop, whose
