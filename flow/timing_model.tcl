@@ -444,7 +444,7 @@ proc strict {label command} {
 
 foreach lib [concat [cell_libs $corner $place_vts] [macro_libs]] { read_liberty $lib }
 read_verilog $view_dir/$block.v
-strict "netlist" { link_design $block }
+strict "netlist" { link_design $design_top }
 strict "parasitics" { read_spef $spef }
 set model_sdc $view_dir/logs/model_func_$tag.sdc
 model_measurement_sdc $view_dir/${block}_func.sdc $model_sdc
@@ -458,7 +458,7 @@ if {[llength $size] != 3} { error "timing model: no SIZE in $view_dir/$block.lef
 set area [expr {[lindex $size 1] * [lindex $size 2]}]
 
 set written $view_dir/logs/model_written_$tag.lib
-write_timing_model -library_name ${block}_$tag -cell_name $block $written
+write_timing_model -library_name ${block}_$tag -cell_name $design_top $written
 set values [model_measure [model_tables $written]]
 
 foreach kind {min max} {

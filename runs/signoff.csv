@@ -53,3 +53,21 @@ orc_cache_eco2,setup_slack_ns,0.02362
 orc_cache_eco2,synth_cells,25422
 orc_cache_eco2,timed_endpoints,27668
 orc_cache_eco2,wire_length_um,439202
+orc_cache_s6,bench_cycles,5389
+orc_cache_s6,bench_cycles_per_header,2
+orc_cache_s6,bench_latency_cycles,9
+orc_cache_s6,bench_sustained_end_ns,5508.4
+orc_cache_s6,bench_sustained_start_ns,804.4
+orc_cache_s6,cell_area_um2,4136.86
+orc_cache_s6,core_area_um2,38220.6
+orc_cache_s6,die_area_um2,40030.8
+orc_cache_s6,excepted_endpoints,424
+orc_cache_s6,exceptions,14
+orc_cache_s6,hold_slack_ns,0.00501
+orc_cache_s6,max_delays_ns,1.176
+orc_cache_s6,period_ns,1.176
+orc_cache_s6,power_mw,118.491
+orc_cache_s6,setup_slack_ns,0.049594
+orc_cache_s6,synth_cells,21839
+orc_cache_s6,timed_endpoints,23960
+orc_cache_s6,wire_length_um,344514

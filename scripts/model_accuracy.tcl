@@ -139,7 +139,7 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
 
     if {$view eq "block"} {
         read_verilog $netlist_file
-        strict "netlist" { link_design $block }
+        strict "netlist" { link_design $design_top }
         read_spef $spef_file
     }
 
@@ -181,7 +181,7 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
         publish $wrapper [concat \
             [list "module ${block}_model ([join $names {, }]);"] \
             $declarations \
-            [list "    $block model ([join $connections {, }]);" "endmodule"]]
+            [list "    $design_top model ([join $connections {, }]);" "endmodule"]]
         read_verilog $wrapper
         strict "wrapper" { link_design ${block}_model }
     }
@@ -203,8 +203,8 @@ if {[regexp {^(paths_)?(block|model)_(ss|tt|ff)$} $step -> paths view tag]} {
     close $source
     if {$view eq "model" && [string match "min and max*" $reading]} {
         lappend lines "" "# The models' values carry the block's derates" \
-            "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells {${block}_${tag}_max/$block ${block}_${tag}_min/$block}\]" \
-            "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells {${block}_${tag}_max/$block ${block}_${tag}_min/$block}\]"
+            "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells {${block}_${tag}_max/$design_top ${block}_${tag}_min/$design_top}\]" \
+            "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells {${block}_${tag}_max/$design_top ${block}_${tag}_min/$design_top}\]"
     }
     publish $view_dir/logs/accuracy_$step.sdc $lines
     strict "constraints" { read_sdc $view_dir/logs/accuracy_$step.sdc }
