@@ -468,3 +468,41 @@ The models leave out the following.
 
 Timing across the block's boundary is signed off flat, with the block's netlist and SPEF; the models serve
 floorplanning and the top's timing before that.
+
+12 Six-slot derivative
+----------------------
+
+``orc_cache_s6`` (release 1.2) has the ports, protocols, clocks, modes and resets of ``orc_cache``, and its top
+module is ``orc_cache``. It has six slots per line, so ``STATUS`` bits 11:8 read 6 and slot numbers run from 0 to
+5 wherever the interface document gives a slot. It is a layout of its own, signed off in run s6-5
+(``SIGNOFF PASS orc_cache_s6``), and the sections above hold for it except where the table below differs. Its
+database is ``build/orc_cache_s6/6_final.odb``, and ``make views-s6`` writes its views into
+``build/orc_cache_s6/views/`` under the names ``orc_cache_s6*``, extracted with the kit update's rules.
+
+=========================  ==========================================  ==========================================
+Item                       ``orc_cache`` (sections above)              ``orc_cache_s6`` (run s6-5)
+=========================  ==========================================  ==========================================
+Die                        302.40 x 153.36 um (46,376 um2)             280.80 x 142.56 um (40,031 um2)
+Core                       298.08 x 149.04 um                          276.48 x 138.24 um, 2.16 um inside
+Macros                     24                                          20: four 64x28, ten 256x128, six 128x64
+West pins (M4)             ``hdr_*``, y 73.06 to 105.53 um             ``hdr_*``, y 67.69 to 104.46 um
+East pins (M4)             ``desc_*``, y 60.00 to 79.32 um             ``desc_*``, y 58.96 to 77.39 um
+North pins (M5)            APB x 39.17 to 47.74 um; posts, clock,      APB x 41.29 to 49.84 um; posts, ``clk``,
+                           reset and scan x 126.72 to 144.22 um        ``rst_n`` and scan x 132.59 to 151.12 um
+South pins (M5)            ``ctx_in_*`` x 0.77 to 147.58 um,           ``ctx_in_*`` x 0.78 to 147.66 um,
+                           ``ctx_out_*`` x 147.74 to 160.15 um         ``ctx_out_*`` x 129.80 to 154.57 um
+Clock pins (x)             ``clk`` 128.46 um, ``apb_clk`` 39.47 um     ``clk`` 151.12 um, ``apb_clk`` 41.58 um
+Supply pins                M9 straps every 5.4 um, VSS first at        The same pitch and first edges, over
+                           2.36 um                                     the derivative's core height
+Static IR drop at TT       VDD 1.39%, VSS 1.25%                        VDD 1.42% (9.92 mV), VSS 1.36% (9.49 mV)
+Power at TT, workload      144.1 mW, 138.0 mW in the macros            118.5 mW, 112.7 mW in the macros
+Macro power, IR check      61.2 mW                                     50.2 mW
+Scan chains                649 or 650 flops on ``clk``, 104 on         575 or 576 on ``clk``, 24 spare flops
+                           ``apb_clk``                                 among them, 104 on ``apb_clk``
+Port-register skew, SS     54.7 ps                                     27.8 ps, ``scan_out`` registers included
+Clock latency, SS          see section 4                               346.7 ps mean at the registers of ``clk``
+=========================  ==========================================  ==========================================
+
+The derivative carries 264 spare cells for a metal-only fix (plan, section 11.8). The spare flops sit in the scan
+chains like any other flop, so a fix that uses one keeps the chain lengths of run s6-5. The chain lengths change
+with every layout run, and the stitching report of the run that made the database is the one to use.

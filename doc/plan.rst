@@ -735,7 +735,8 @@ Make builds the derivative from a patched copy of the frozen RTL, bench and mode
 and the held mask of section 10.1. The derivative's own patch (``s6/rtl.patch``) then sets the default of
 ``SLOTS`` to 6 in the top module. ``SLOTS`` sets the number of landing and count banks, one of each per slot, and
 the width of the live and held masks, while the tag and range banks do not depend on it. Slots are numbered 0 to
-5, and the slot count in ``STATUS`` bits 11:8 reads 6. The macros are listed below.
+5, and the slot count in ``STATUS`` bits 11:8 reads 6. The Murphi protocol models take two slots, their own smallest size
+where requests collide, so they do not change with the derivative and were not run for it. The macros are listed below.
 
 ===============================  ======================  =====
 Contents                         Macro                   Count
@@ -825,7 +826,10 @@ three pairs of 8.36 um banks around 10 um channels, 80.16 um wide, centred over 
 160.85 to 241.01 um and the banks are placed at x 161.14 to 242.50 um, inside the landing pairs' 135.65 to 266.42
 um, with the byte-count loop beside them. The count banks of a pair face their own channel. Header and descriptor
 pins span the row's height on the west and east edges, APB pins take x 2.16 to 49.85 um of the north edge and the
-read posts x 49.85 to 151.14 um, both west of the strip, and the context link spans the south edge.
+read posts x 49.85 to 151.14 um, both west of the strip. On the south edge the context inputs take x 0.78 to
+147.66 um and the context outputs x 129.80 to 154.57 um (run s6-5). The context registers therefore sit in the
+south band and the compare gap, and the range comparators and R5 sit south and west of them, with the landing
+select crossing the row to R6 in the east. Both stages hold their budgets (section 11.9).
 
 11.4 Line manager
 ~~~~~~~~~~~~~~~~~
@@ -929,19 +933,18 @@ placement, 1.1% of the 23,254 placed cells of run s6-1.
 The kit update's slower cells and wires are already in the derivative's figures, so its budget for each stage is
 positive setup slack at SS at sign-off. The flow keeps the plan's guard of section 8 all the same. Placement
 repairs to 120 ps above zero, and the tree, global route and route repair add 120 ps to the setup uncertainty at
-the clock pins that end the range compare, the 64-bit add and the byte-count loop (172 pins in run s6-1). The worst
-path of each stage at SS is given below in ps.
+the clock pins that end the range compare, the 64-bit add and the byte-count loop. The worst path of each stage
+at SS in run s6-5, the run that was signed off, is given below in ps. The final column is on extracted wires.
 
-=========================  ==============================  ===========  ==========
-Stage                      Budget                          Placement    Tree
-=========================  ==============================  ===========  ==========
-t+4 R5 range compare       Positive, repaired with guard   122.8        124.1
-t+5 R6 landing select      Positive                        375.7        287.5
-t+6 R7 64-bit add          Positive, repaired with guard   190.0        133.8
-t+6 byte-count loop        Positive, repaired with guard   124.1        31.5
-=========================  ==============================  ===========  ==========
+=========================  ==============================  ===========  ======  ============  =======
+Stage                      Budget                          Placement    Tree    Global route  Final
+=========================  ==============================  ===========  ======  ============  =======
+t+4 R5 range compare       Positive, repaired with guard   139.3        120.4   122.3         167.2
+t+5 R6 landing select      Positive                        375.2        303.8   242.5         256.6
+t+6 R7 64-bit add          Positive, repaired with guard   168.4        120.8   132.6         186.2
+t+6 byte-count loop        Positive, repaired with guard   127.5        6.1     123.7         155.6
+=========================  ==============================  ===========  ======  ============  =======
 
-After the tree the byte-count loop keeps 31.5 ps, less than the guard. Its worst path, from ``r6_count[0]`` to
-the write data of ``u_count_ram[5]``, carries five ``BUFx2`` hold buffers that the hold repair added after the
-guarded setup repair. Setup after the tree is +1.1 ps at SS and hold +9.8 ps at FF. SLVT cells are 0.1% of cells
-at placement. Run s6-1 gives no routed figures.
+After the tree the byte-count loop keeps only 6.1 ps, because the hold repair of the count banks' write data puts
+``BUFx2`` buffers on nets that the loop shares, one of them driving a write-data bit of every bank. The global
+route's guarded repair takes it back to 123.7 ps. Sign-off gave +49.6 ps of setup at SS and +5.0 ps of hold at FF.

@@ -7,7 +7,8 @@ exactly 9 cycles later as a 128-bit descriptor with the landing address of its p
 counted per read. Queue-pair contexts are written back and refilled over a 128-bit context link, and software
 can release a queue pair whose reads will never complete. The block is hardened flat on ASAP7 at 850 MHz with 24
 SRAM macros, taken through a late kit update by ECO, and given a late functional fix (release 1.1) by a second
-ECO on the kit update's database.
+ECO on the kit update's database. Its six-slot derivative `orc_cache_s6` (release 1.2) is a layout of its own with 20 SRAM macros,
+built on the kit update's views from its first synthesis, with spare cells for a metal-only fix.
 
 ![orc_cache routed](doc/images/orc_cache_routed.png)
 
@@ -19,6 +20,12 @@ Headers enter west and descriptors leave east. The twelve 256x128 macros form th
 range banks west and landing banks east, with the tag banks at the west edge and the count banks along the north
 edge. The line manager's flop arrays sit in the north-west.
 
+![orc_cache_s6 routed](doc/images/orc_cache_s6_routed.png)
+
+The derivative `orc_cache_s6` as routed in run s6-5 (`make s6-routed-picture`), with the same colours. Its 20
+macros keep the frozen block's data flow: the tag banks at the west edge, the range and landing pairs in one row,
+and the six count banks in a strip flush with the north edge, with the row just below it.
+
 ## Releases
 
 | Release | Commit | What it is |
@@ -26,8 +33,9 @@ edge. The line manager's flop arrays sit in the north-west.
 | 1.0 | `d68b224` | The flow inputs that run signoff-7 built: both databases signed off (`SIGNOFF PASS` in `make signoff` and in the release runs), hand-off views with one Liberty model a corner |
 | 1.0.1 | `4034d8b` | View scripts only. Each corner gets a min and a max Liberty model measured from the block's own timing, with the derates in, at four transitions on the pins and twelve loads; `make model-accuracy` compares every port and edge and fails beyond 2 ps optimistic or 30 ps pessimistic; `make handoff` builds the views and checks the models of both databases. No stage that builds a database changed: both databases are those of 1.0, byte for byte, and `runs/signoff.csv` is unchanged |
 | 1.1 | `594c1dd` | Functional ECO on the kit update's database (`build/orc_cache_eco2/`): a header gets `duplicate` only from a held read of its own queue pair. RTL, bench and model patches in `eco/eco2/`, applied to a copy; the frozen RTL, bench, constraints and flow stay as they are, so `make` still builds the 1.0 databases byte for byte. Configuration `signoff/orc_cache_eco2.toml`: `SIGNOFF PASS` with `--record` and in the release run (run eco2-2) |
+| 1.2 | `041200e` | Six-slot derivative `orc_cache_s6` (`build/orc_cache_s6/`): the release 1.1 RTL at `SLOTS = 6`, made by `s6/rtl.patch` on a patched copy, laid out from its first synthesis on the kit update's views with its own outline, floorplan, clock tree and 264 spare cells. Configuration `signoff/orc_cache_s6.toml` with the locked limits `signoff/orc_cache_s6.limits.toml`: `SIGNOFF PASS` with `--record` and in the release run (run s6-5). Commit `041200e` also completes release 1.1: its four-state test, stage figures and strengthened bench (run eco2-3) on the same database |
 
-This file describes release 1.1. The views are build products and none is committed: `make handoff` builds
+This file describes release 1.2. The views are build products and none is committed: `make handoff` builds
 them from the signed-off databases.
 
 ## Status
@@ -75,39 +83,58 @@ all three configurations gave `SIGNOFF PASS`, within `make signoff` and in `make
 build built the views of the three databases and passed their model checks. The release 1.1 GDS differs only in
 its date records.
 
+Run eco2-3 rebuilt all three databases once more on a replaced machine (`make eco2 THREADS=6 ROUTE_THREADS=8`
+from an empty build folder), byte for byte, and completed release 1.1 on the same database (`runs/eco2_3.rst`).
+The four-state test now runs on the patched RTL as one of its own checks and passes. The stage figures of its
+column, range compare, byte-count loop and landing select, are the final stage's report of that run. The bench
+now fails all 64 stage-and-slot versions of the old held mask's compare and checks `RELEASE`'s count in the
+release-hold case (`runs/mutants_3.rst`). `signoff run` of `signoff/orc_cache_eco2.toml` with that bench gave
+`SIGNOFF PASS orc_cache_eco2: 30 passed`, its record unchanged, and `make release-eco2` `SIGNOFF PASS
+orc_cache_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Release 1.1 is **signed off**,
+with every own check passing.
+
+The six-slot derivative (release 1.2) is **signed off**. Its figures come from run s6-5 (`runs/s6_2.rst`):
+`make signoff-s6 THREADS=6 ROUTE_THREADS=10` in the working tree at commit `041200e`, whose tree and earlier
+stages were built at 6 threads from commit `52946fc`, which differs only in the route settings. Every own check
+passed (floorplan and scan targets, SLVT share, scan shift through all nine chains, no banned cell, four-state
+test, latency), and `signoff run --record` of `signoff/orc_cache_s6.toml` gave `SIGNOFF PASS orc_cache_s6: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. RELEASE_S6 The six-slot RTL, bench,
+coverage and mutants also passed on their own (`signoff run --only lock,design,bench,coverage,mutants`). The
+derivative's database was built once; a second build from an empty folder has not been compared with it.
+
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. None has been made; release 1.1 changes the RTL only through
 `eco/eco2/rtl.patch`, which make applies to a copy.
 
-| Target | Specification | Frozen block | Kit update (ECO) | Release 1.1 (run eco2-2) | Source |
-|---|---|---|---|---|---|
-| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | 9 in every run of the patched bench | bench, `make latency` |
-| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | bench run `workload` |
-| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps at SS (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps at SS, a register path (the 64-bit add) | +23.6 ps at SS (input path `ctx_out_ready`); +25.8 ps on register paths (final stage, the 64-bit add) | `signoff run`, slack |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | `signoff run`, slack |
-| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | `signoff run`, clocks |
-| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | `signoff run`, clocks |
-| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | met | `signoff run` |
-| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | electrical check passes (worst 315.5 ps) | `signoff run`, electrical |
-| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | 44.3 ps, positive (run eco2-3) | final stage reports |
-| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | 25.8 ps, positive (the block's worst register path) | final stage reports |
-| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | 121.5 ps (run eco2-3) | final stage reports |
-| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | 158.1 ps (run eco2-3) | final stage reports |
-| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | 0.1% (40 cells, counted in the final netlist) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
-| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | unchanged (frozen check) | `make check-floorplan`, `signoff run` |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | `make check-floorplan`, frozen check |
-| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | 1.39% on VDD, 1.26% on VSS | `signoff run`, ir |
-| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations | `signoff run` |
-| Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | `make check-eco` |
-| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | run records |
-| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops with the 8 new ones; shift passes | `make own-checks` |
-| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF (`make model-accuracy-eco2`, run eco2-2) | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
-| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | `signoff run`, power |
-| Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | `signoff run`, bench |
-| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes (patched RTL) | `signoff run`, coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | `signoff run`, mutants; `make mutant-proofs` |
-| Four-state check | no unknown control output after reset | pass | same RTL | pass, 596 samples (run eco2-3) | `make xcheck`, `make eco2-xcheck` |
-| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | `make model` |
+| Target | Specification | Frozen block | Kit update (ECO) | Release 1.1 (run eco2-2) | Derivative `orc_cache_s6` (run s6-5) | Source |
+|---|---|---|---|---|---|---|
+| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | 9 in every run of the patched bench | 9 in every run of the six-slot bench (`make s6-latency`) | bench, `make latency` |
+| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | 2.0 cycles per header | bench run `workload` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps at SS (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps at SS, a register path (the 64-bit add) | +23.6 ps at SS (input path `ctx_out_ready`); +25.8 ps on register paths (final stage, the 64-bit add) | +49.6 ps at SS; +52.4 ps on register paths (final stage) | `signoff run`, slack |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | +5.0 ps at FF, +23.5 ps at SS | `signoff run`, slack |
+| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | 52.4 ps | `signoff run`, clocks |
+| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | 27.8 ps at SS, 22.1 at TT, 19.0 at FF, registers behind `scan_out` included | `signoff run`, clocks |
+| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met (`sdc`, `constrained`, `exceptions` pass) | met | met | met | `signoff run` |
+| Slew, capacitance | library limits (0.32 ns) | electrical check passes | electrical check passes (worst 294.6 ps) | electrical check passes (worst 315.5 ps) | electrical check passes (worst data slew 240.1 ps at SS, under the repair's 294.4) | `signoff run`, electrical |
+| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps, positive | 44.3 ps, positive (run eco2-3) | 167.2 ps | final stage reports |
+| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps, positive | 25.8 ps, positive (the block's worst register path) | 186.2 ps | final stage reports |
+| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps, positive | 121.5 ps (run eco2-3) | 155.6 ps | final stage reports |
+| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | 158.1 ps (run eco2-3) | 256.6 ps | final stage reports |
+| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells, counted in the final netlist) | 0.1% (40 cells, counted in the final netlist) | 0.5% (131 of 28,567 cells) | `flow/slvt_share.tcl`; for the ECO, the final netlist |
+| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged (frozen check) | unchanged (frozen check) | die 38,770 to 40,100 um2 (own limits): 280.80 x 142.56 um (40,031 um2), 50.5% at floorplan, 53% at global route | `make check-floorplan`, `signoff run` |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | M2 to M7 | `make check-floorplan`, frozen check |
+| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | 1.39% on VDD, 1.26% on VSS | 1.42% on VDD, 1.36% on VSS | `signoff run`, ir |
+| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations; route clean after 4 iterations (1,333 s at 10 threads) | `signoff run` |
+| Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | 0 (`make s6-banned`) | `make check-eco` |
+| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | ceiling 58,000: 28,567 placed with 264 spare cells (116,212 with taps and fill) | run records |
+| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops with the 8 new ones; shift passes | 575 or 576 flops a chain on `clk` (24 spare flops among them), 104 on `apb_clk`; shift passes | `make own-checks` |
+| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF (`make model-accuracy-eco2`, run eco2-2) | MODEL_S6 | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
+| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | 118.5 mW, 112.7 mW of it the macros | `signoff run`, power |
+| Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | 16 of 16 items (six-slot bench) | `signoff run`, bench |
+| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes (patched RTL) | 100% of lines and branches | `signoff run`, coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | 29 of 30, 20 of 20; one survivor, the CAPTURE term | `signoff run`, mutants; `make mutant-proofs` |
+| Four-state check | no unknown control output after reset | pass | same RTL | pass, 596 samples (run eco2-3) | pass, 596 samples (`make s6-xcheck`) | `make xcheck`, `make eco2-xcheck` |
+| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | not run: the models' own slot count is 2, not the design's (plan, section 11.1) | `make model` |
 
 Figures that rest on the macros' typical-only Liberty views are estimates, and so are power and IR drop, whose
 macro share is the specified figure. The IR drop is fed at the block's M9 supply pins, which stand for the top
@@ -159,6 +186,23 @@ with the kit update's rules.
   store that answers with no wait, and in-contract traffic cannot reach it. Release 1.1 gives `miss`, and the
   item is closed there.
 
+- Release 1.2: the line manager has no place of its own. Padding on its flop arrays is ignored by global
+  placement, a fence of its own made global placement diverge, a density cap over a box moved the clump, and a
+  cap over the whole north band spread each gated set so far that one gated branch gained 206 ps at the global
+  route (`runs/s6_1.rst`). The derivative places at a target of 0.45 for every cell, which holds the densest
+  10 um square to 0.45 after global placement.
+- Release 1.2: after the tree the byte-count loop keeps 6.1 ps, because hold buffers for the count banks' write
+  data sit on nets that the loop shares. The global route's guarded repair takes it to 123.7 ps, and it ends at
+  155.6 ps on extracted wires. The second port-register pass moves two functional clock gates of R6, the tree
+  stage's port-skew lines are written before it, no spare cluster lies wholly in the east zone, and the range
+  comparators and R5 sit outside the compare gap (design review S6-3, S6-5 and S6-6).
+- One `make signoff` from a clean clone that builds and signs off all four levels has not been run. `make signoff`
+  now runs the derivative beside the other three. Run eco2-3 rebuilt the three released databases byte for
+  byte with the changed scan and tree scripts, and the derivative was built and signed off once, in run s6-5.
+- The own-check targets of release 1.1 call make again, and the synthesis stamp of release 1.1 holds the thread
+  count, so `make eco2-own-checks` must run with the build's own thread count, or it starts the release 1.1
+  stages again (run eco2-3).
+
 ## Use
 
 The project needs Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
@@ -167,9 +211,9 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early`; the release 1.1 patches applied to a copy with no fuzz, and the patched RTL and bench elaborated. The patched bench itself takes 13 minutes to build, so it runs in `make eco2-bench` and in the sign-off run of `make signoff-eco2`, not in CI |
-| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the kit update's stages; then the kit update's own checks and sign-off beside the release 1.1 stages; then release 1.1's own checks and sign-off; fails if any sign-off fails |
-| `make release` | `signoff run --release` of the three configurations on the built databases, after `make signoff` |
+| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early`; the release 1.1 patches applied to a copy with no fuzz, and the patched RTL and bench elaborated. The patched bench itself takes 13 minutes to build, so it runs in `make eco2-bench` and in the sign-off run of `make signoff-eco2`, not in CI. The derivative's patches are applied and elaborated, and its flow runs through global placement with its floorplan check and `signoff run --early` |
+| `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the kit update's stages; then the kit update's own checks and sign-off beside the release 1.1 stages; then release 1.1's own checks and sign-off; fails if any sign-off fails; the derivative's flow, own checks and sign-off run beside all of it from the start |
+| `make release` | `signoff run --release` of the four configurations on the built databases, after `make signoff` |
 | `make signoff-frozen` | The flow from RTL to GDS, the own checks and the full `signoff run` of `signoff/orc_cache.toml` in both modes, recorded in `runs/signoff.csv` (about 2 h 50 min at 6 threads, 10 for routing) |
 | `make signoff-eco` | The kit update's ECO on the frozen final database, its own checks and `signoff run` of `signoff/orc_cache_eco.toml`, recorded |
 | `make eco` | The ECO stages alone, into `build/orc_cache_eco/` |
@@ -180,7 +224,7 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make model` | Both Murphi protocol models (outside CI) |
 | `make mutant-proofs` | Port-equivalence proof of the surviving mutant |
 | `make routed-picture` | The routed block drawn from its GDS |
-| `make handoff` | On a signed-off build: the views of the three databases, then the accuracy of their Liberty models; builds no database |
+| `make handoff` | On a signed-off build: the views of the four databases, then the accuracy of their Liberty models; builds no database |
 | `make views` | Hand-off views of the frozen and the ECO database; never builds a database, so any thread count serves |
 | `make model-accuracy` | The frozen block's Liberty models against its netlist and SPEF at every port, edge and corner; fails beyond 2 ps optimistic or 30 ps pessimistic (`model-accuracy-eco` for the ECO) |
 | `make model-paths` | Path reports of chosen ports (`PORTS`, `CORNER`) in the block and in its model, side by side |
@@ -190,6 +234,10 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `make eco2-bench-frozen` | The release 1.1 test of the patched bench on the frozen RTL, where it must fail |
 | `make eco2-model` | Both Murphi models from the patched copy, the pipeline model with the release 1.1 rule (outside CI) |
 | `make eco2-route-held` | The route of the changed nets among the kept wires, as tried in run eco2-1, into a folder of its own |
+| `make signoff-s6` | The derivative's flow to GDS (`make s6-flow`; stages as `make s6-place`, `make s6-route` and so on), its own checks (floorplan and scan targets, SLVT share, scan shift, no banned cell, four-state test, latency) and `signoff run` of `signoff/orc_cache_s6.toml`, recorded |
+| `make s6-bench`, `make s6-latency`, `make s6-xcheck` | The six-slot bench on the six-slot RTL, its latency runs and the four-state test (outside CI) |
+| `make views-s6`, `make model-accuracy-s6` | The derivative's hand-off views and the check of its Liberty models |
+| `make ci-s6` | In CI: the derivative's patches and elaboration, its flow through global placement, the floorplan check and `signoff run --early` |
 | `make kit-update` | The kit update's Liberty, placement RC and extraction rules under `build/kit_update/` |
 | `make check-kit` | The kit update's files against the installed kit |
 | `make check-eco` | An ECO database against the frozen one: no banned cell, macros and supply wiring unchanged |
@@ -208,5 +256,7 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 | `runs/` | Run table and records |
 | `scripts/` | Floorplan and scan target check, scan shift and four-state simulations |
 | `eco/` | Kit update script and its check, the ECO stages, the replacement table and its proof, the ECO database check |
+| `s6/` | Release 1.2: the derivative's RTL and bench patches, file list, sources and flow targets, bench targets |
+| `flow/orc_cache_s6/` | The derivative's settings by stage, its floorplan and spare-cell scripts |
 | `eco/eco2/` | Release 1.1: RTL, bench and model patches, the patched design's file list, synthesis, cone copy, repair and final stages, the held-wire route trial |
 | `tests/cases/` | Bad inputs that the own checks must fail on |
