@@ -357,6 +357,17 @@ are standard cells without taps.
      - 0
      - 28,540
      - s6_2.rst
+   * - s6-5
+     - route settings of 041200e (slew margins 35% at global route, 8% at route repair) on the s6-4 flow;
+       slack and hold of the sign-off command
+     - final, GDS and sign-off
+     - +49.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 28,567
+     - s6_2.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that

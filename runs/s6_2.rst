@@ -53,3 +53,52 @@ was on the landing select, at a net of 80 um from an ``AO22x1`` at x 161 um to a
 
 The global route's repair now works to a slew margin of 35% for the derivative, so that such a net is buffered
 before the detailed route, and the route repair holds the specification's 8% below the limit.
+
+3 Run s6-5
+----------
+
+Run s6-5 is the working tree's run at 6 threads. Its stages up to the tree came from commit ``52946fc``, and the
+global route on from commit ``041200e``, which changed only the derivative's route settings (``make s6-gds
+THREADS=6 ROUTE_THREADS=10``). The global route had no overflow (15.4% of the tracks in use), setup +12.7 ps and
+hold +10.0 ps after its repair, and the byte-count loop at 123.7 ps. Detailed routing ended with 0 violations
+after 4 iterations (8,861, 1,138, 621 and 10 violations before them) in 1,333 s at 10 threads. The route repair
+swapped 15 cells to SLVT and 9 to RVT on extracted wires and needed no new route::
+
+  no routed repair: setup 52.4 ps, hold 5.0 ps, no slew or capacitance miss on extracted wires
+
+``make signoff-s6`` then ran the own checks and the sign-off command::
+
+  own check s6_floorplan: pass        (utilization at floorplan 50.5%, target 52%)
+  own check s6_slvt_share: pass       (cells 28567, SLVT 131, SLVT share 0.5%)
+  own check s6_scan_shift: pass       (chains 0 to 2 at 576, 3 to 7 at 575, chain 8 at 104)
+  own check s6_banned: pass           (0 banned instances among 116212 cells)
+  own check s6_xcheck: pass           (596 samples, 0 with an unknown control output)
+  own check s6_latency: pass          (2118 and 688 descriptors, 9 to 9 cycles)
+  SIGNOFF PASS orc_cache_s6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table below sets the derivative against release 1.1 (eight slots, run eco2-2). Setup, hold, skew, slew, IR
+and power are the sign-off command's; the stage figures and the densest square are the flow's own reports.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.1             Derivative, run s6-5
+=====================================  ======================  ======================
+Setup at SS                            +23.6 ps                +49.6 ps
+Hold at FF, at SS                      +3.5 ps, +12.6 ps       +5.0 ps, +23.5 ps
+Port-register skew, SS, TT, FF         40.0, 29.4, 24.2 ps     27.8, 22.1, 19.0 ps
+Clock slew at TT                       47.5 ps                 52.4 ps
+Worst data slew at SS                  315.5 ps                240.1 ps
+Static IR drop, VDD and VSS            1.39%, 1.26%            1.42%, 1.36%
+SLVT share                             0.1% (40 cells)         0.5% (131 cells)
+Power at TT, workload                  144.5 mW                118.5 mW
+Utilization, floorplan and route       51.9%, 55%              50.5%, 53%
+Placed cells, of them spare            33,149, none            28,567, 264
+Densest 10 um square                   0.82 (repair stage)     0.44 (placement)
+Range compare, landing select          44.3, 158.1 ps          167.2, 256.6 ps
+64-bit add, byte-count loop            25.8, 121.5 ps          186.2, 155.6 ps
+Route iterations, time                 9, 40 min at 10         4, 22 min at 10
+                                       threads (full route)    threads
+=====================================  ======================  ======================
+
+The densest square of the derivative is that of its placed database (``scripts/cell_density.py``, x 20 to 30 um,
+y 130 to 140 um), and release 1.1's is that of its repair stage after the new cells were spread (run eco2-2). The derivative's database
+was built once. Its stages were not run a second time to compare the files.
