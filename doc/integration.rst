@@ -503,6 +503,8 @@ Port-register skew, SS     54.7 ps                                     27.8 ps, 
 Clock latency, SS          see section 4                               346.7 ps mean at the registers of ``clk``
 =========================  ==========================================  ==========================================
 
-The derivative carries 264 spare cells for a metal-only fix (plan, section 11.8). The spare flops sit in the scan
+The views are built as in section 11, and their Liberty models passed ``make model-accuracy-s6`` in run s6-5 with
+0 failures (at most 1.0 ps optimistic, at 40 fF). The derivative carries 264 spare cells for a metal-only fix
+(plan, section 11.8). The spare flops sit in the scan
 chains like any other flop, so a fix that uses one keeps the chain lengths of run s6-5. The chain lengths change
 with every layout run, and the stitching report of the run that made the database is the one to use.

@@ -98,7 +98,7 @@ The six-slot derivative (release 1.2) is **signed off**. Its figures come from r
 stages were built at 6 threads from commit `52946fc`, which differs only in the route settings. Every own check
 passed (floorplan and scan targets, SLVT share, scan shift through all nine chains, no banned cell, four-state
 test, latency), and `signoff run --record` of `signoff/orc_cache_s6.toml` gave `SIGNOFF PASS orc_cache_s6: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. RELEASE_S6 The six-slot RTL, bench,
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. `make release-s6` on the same build gave `SIGNOFF PASS orc_cache_s6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make views-s6` built its views, each Liberty model in a session of its own corner, and `make model-accuracy-s6` passed with 0 failures. The six-slot RTL, bench,
 coverage and mutants also passed on their own (`signoff run --only lock,design,bench,coverage,mutants`). The
 derivative's database was built once; a second build from an empty folder has not been compared with it.
 
@@ -128,7 +128,7 @@ failing test, written in its commit message. None has been made; release 1.1 cha
 | Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | 0 (`make s6-banned`) | `make check-eco` |
 | Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | ceiling 58,000: 28,567 placed with 264 spare cells (116,212 with taps and fill) | run records |
 | Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops with the 8 new ones; shift passes | 575 or 576 flops a chain on `clk` (24 spare flops among them), 104 on `apb_clk`; shift passes | `make own-checks` |
-| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF (`make model-accuracy-eco2`, run eco2-2) | MODEL_S6 | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
+| Liberty models against the block, every port and edge, SS, TT and FF | no time optimistic by more than 2 ps or pessimistic by more than 30 ps (hand-off) | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF | at most 1.2 ps optimistic and 1.3 ps pessimistic | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF (`make model-accuracy-eco2`, run eco2-2) | 854 input and 602 output times a corner: at most 1.0 ps optimistic and 1.1 ps pessimistic, 0 failures (`make model-accuracy-s6`, run s6-5) | `make model-accuracy`, `make model-accuracy-eco` (run handoff-2) |
 | Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | 118.5 mW, 112.7 mW of it the macros | `signoff run`, power |
 | Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | 16 of 16 items (six-slot bench) | `signoff run`, bench |
 | Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes (patched RTL) | 100% of lines and branches | `signoff run`, coverage |
