@@ -211,7 +211,7 @@ sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early`; the release 1.1 patches applied to a copy with no fuzz, and the patched RTL and bench elaborated. The patched bench itself takes 13 minutes to build, so it runs in `make eco2-bench` and in the sign-off run of `make signoff-eco2`, not in CI. The derivative's patches are applied and elaborated, and its flow runs through global placement with its floorplan check and `signoff run --early`; its bench, which also takes 13 minutes to build, runs in `make s6-bench` and in `make signoff-s6`. A clean clone of commit `6c68c01` passed `.ci/run` in 9 minutes |
+| `make ci` | The test command: bench, design rules, coverage and mutants by `signoff`, the flow through global placement, the floorplan check and `signoff --early`; the release 1.1 patches applied to a copy with no fuzz, and the patched RTL and bench elaborated. The patched bench itself takes 13 minutes to build, so it runs in `make eco2-bench` and in the sign-off run of `make signoff-eco2`, not in CI. The derivative's patches are applied and elaborated, and its flow runs through global placement with its floorplan check and `signoff run --early`; its bench, which also takes 13 minutes to build, runs in `make s6-bench` and in `make signoff-s6`. A clean clone of commit `9e0531d` passed `.ci/run` in 9 minutes |
 | `make signoff` | The frozen flow to GDS; then its own checks and sign-off beside the kit update's stages; then the kit update's own checks and sign-off beside the release 1.1 stages; then release 1.1's own checks and sign-off; fails if any sign-off fails; the derivative's flow, own checks and sign-off run beside all of it from the start |
 | `make release` | `signoff run --release` of the four configurations on the built databases, after `make signoff` |
 | `make signoff-frozen` | The flow from RTL to GDS, the own checks and the full `signoff run` of `signoff/orc_cache.toml` in both modes, recorded in `runs/signoff.csv` (about 2 h 50 min at 6 threads, 10 for routing) |
