@@ -87,6 +87,6 @@ The stage figures of run s6-2 at the global route: range compare 121.4 ps, landi
 In run s6-1 the tree's port-register pass took the registers behind ``scan_out``, but the scan reorder by clock
 leaf, which follows it, put other flops at the chain ends. The flop that then ended chain 2,
 ``u_line_manager.set_state[62].set_live[22]``, arrived 85.8 ps before the port registers' mean at SS, outside the
-window of 58.8 ps. The tree stage now runs the pass again after the reorder when a block asks for it (commit after
-``7194858``). The frozen block does not ask, and its tree stage, run again with the new script at 6 threads, gave
+window of 58.8 ps. The tree stage now runs the pass again after the reorder when a block asks for it (commits ``118b22c`` and
+``9829d4e``). The frozen block does not ask, and its tree stage, run again with the new script at 6 threads, gave
 ``4_2_cts.odb`` with the MD5 sum ``92f870d68b`` of runs signoff-7 to signoff-9.
