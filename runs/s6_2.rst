@@ -100,5 +100,24 @@ Route iterations, time                 9, 40 min at 10         4, 22 min at 10
 =====================================  ======================  ======================
 
 The densest square of the derivative is that of its placed database (``scripts/cell_density.py``, x 20 to 30 um,
-y 130 to 140 um), and release 1.1's is that of its repair stage after the new cells were spread (run eco2-2). The derivative's database
-was built once. Its stages were not run a second time to compare the files.
+y 130 to 140 um), and release 1.1's is that of its repair stage after the new cells were spread (run eco2-2).
+
+4 Second build
+--------------
+
+A clean clone of commit ``6c68c01`` with an empty build folder ran ``make s6-gds THREADS=6 ROUTE_THREADS=10``
+from 00:58 to 01:35, with nothing done by hand. Every database came out byte for byte that of run s6-5 (first ten
+digits of the MD5 sum):
+
+==============================================  ==========
+File                                            MD5
+==============================================  ==========
+``build/orc_cache_s6/1_synth.v``                ec896de8fb
+``build/orc_cache_s6/4_2_cts.odb``              4adf24413d
+``build/orc_cache_s6/5_1_global_route.odb``     780c366a9c
+``build/orc_cache_s6/5_2_route.odb``            0ffa5f10c0
+``build/orc_cache_s6/6_final.odb``              dd34e50e46
+==============================================  ==========
+
+The detailed route took 1,264 s at 10 threads with the same violation counts per iteration. The sign-off command
+was not run on this build, since its databases are those that run s6-5 signed off.

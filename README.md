@@ -99,8 +99,9 @@ stages were built at 6 threads from commit `52946fc`, which differs only in the 
 passed (floorplan and scan targets, SLVT share, scan shift through all nine chains, no banned cell, four-state
 test, latency), and `signoff run --record` of `signoff/orc_cache_s6.toml` gave `SIGNOFF PASS orc_cache_s6: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. `make release-s6` on the same build gave `SIGNOFF PASS orc_cache_s6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make views-s6` built its views, each Liberty model in a session of its own corner, and `make model-accuracy-s6` passed with 0 failures. The six-slot RTL, bench,
-coverage and mutants also passed on their own (`signoff run --only lock,design,bench,coverage,mutants`). The
-derivative's database was built once; a second build from an empty folder has not been compared with it.
+coverage and mutants also passed on their own (`signoff run --only lock,design,bench,coverage,mutants`). A
+second build of the derivative in a clean clone of commit `6c68c01` with an empty build folder gave every
+database byte for byte (MD5 in the record).
 
 RTL is **frozen** at commit `9f13f45`. From there on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. None has been made; release 1.1 changes the RTL only through
@@ -198,7 +199,7 @@ with the kit update's rules.
   comparators and R5 sit outside the compare gap (design review S6-3, S6-5 and S6-6).
 - One `make signoff` from a clean clone that builds and signs off all four levels has not been run. `make signoff`
   now runs the derivative beside the other three. Run eco2-3 rebuilt the three released databases byte for
-  byte with the changed scan and tree scripts, and the derivative was built and signed off once, in run s6-5.
+  byte with the changed scan and tree scripts, and the derivative was signed off in run s6-5 and built again byte for byte from a clean clone.
 - The own-check targets of release 1.1 call make again, and the synthesis stamp of release 1.1 holds the thread
   count, so `make eco2-own-checks` must run with the build's own thread count, or it starts the release 1.1
   stages again (run eco2-3).
