@@ -22,6 +22,9 @@ SIGNOFF    ?= signoff
 VERILATOR  ?= verilator
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
+# Own checks and their freshness checks
+.PHONY: final-fresh
+
 .PHONY: all flow synth floorplan pdn global_place place scan cts global_route route repair final gds signoff signoff-frozen release release-frozen release-eco \
         scan-shift own-checks routed-picture final-files final-floorplan final-slvt-share ci ci-signoff ci-place ci-floorplan ci-early check-floorplan slvt-share picture early \
         clean-flow FORCE
@@ -189,10 +192,29 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_place.boxes $@
 
 # Own checks read the final database and netlist as they stand and never
-# remake the flow, so that they can run with another thread count
-FINAL_FILES = $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/reports/4_2_scan_chains.txt
-final-files:
-	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "missing $$file: run make flow first"; exit 1; }; done
+# remake the flow, so that they can run with another thread count. Before
+# they read it, each stage's stamp is checked against its inputs' content
+# under the settings that the stage ran with (flow/stamp.sh --check): a
+# missing or stale file stops the check with a line that names it, and
+# starts nothing.
+FLOW_PRODUCTS = synth:1_synth.v floorplan:2_floorplan.odb pdn:2_pdn.odb global_place:3_global_place.odb \
+                place:3_place.odb scan:4_1_scan.odb cts:4_2_cts.odb global_route:5_1_global_route.odb \
+                route:5_2_route.odb repair:5_3_repair.odb final:6_final.odb
+FINAL_FILES   = $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/reports/4_2_scan_chains.txt
+
+# $(call fresh_lines,DIR,SETTINGS,STAGE:PRODUCT ...): one check a stage, each
+# stage's inputs in the variable STAGE_INPUTS; the shell's status is 1 if any fails
+fresh_stage = $(firstword $(subst :, ,$(1)))
+fresh_lines = $(foreach entry,$(3),flow/stamp.sh --check $(1)/stamps/$(call fresh_stage,$(entry)) \
+                $(1)/$(lastword $(subst :, ,$(entry))) "$(2)" $($(call upper,$(call fresh_stage,$(entry)))_INPUTS) || status=1;)
+
+final-fresh:
+	@status=0; $(call fresh_lines,$(BUILD),$(SETTINGS),$(FLOW_PRODUCTS)) \
+	for file in $(FINAL_FILES); do [ -f $$file ] || { echo "stale: $$file (missing)"; status=1; }; done; \
+	[ $$status -eq 0 ] || echo "own checks of $(BLOCK): the build is missing or stale, nothing was started; run make flow"; \
+	exit $$status
+
+final-files: final-fresh
 
 # A random pattern through every chain of the final netlist in shift mode,
 # each chain's latency the length that the stitching reported
@@ -218,7 +240,7 @@ final-slvt-share: final-files
 
 OWN_CHECKS = final-floorplan:floorplan final-slvt-share:slvt_share scan-shift:scan_shift xcheck:xcheck latency:latency
 
-own-checks:
+own-checks: final-fresh
 	@status=0; \
 	for entry in $(OWN_CHECKS); do \
 	  target=$${entry%%:*}; key=$${entry#*:}; \

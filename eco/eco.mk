@@ -5,7 +5,7 @@
 ECO_BUILD := build/$(BLOCK)_eco
 ECO_ENV    = BUILD_DIR=$(BUILD) ECO_DIR=$(ECO_BUILD) KIT_UPDATE_DIR=$(KIT_DIR) THREADS=$(THREADS)
 
-.PHONY: eco eco-map eco-replace eco-repair eco-route eco-hold eco-final eco-own-checks signoff-eco
+.PHONY: eco-fresh eco eco-map eco-replace eco-repair eco-route eco-hold eco-final eco-own-checks signoff-eco
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -100,7 +100,17 @@ eco-map: $(KIT_DIR)/libs.txt
 # signoff/pending is open and does not stop the target.
 ECO_OWN_CHECKS = check-kit:kit_update eco-map:eco_map check-eco:eco_database
 
-eco-own-checks: $(ECO_BUILD)/6_final.odb
+# The ECO's stages as built, with the frozen flow and the kit update under
+# them, checked for freshness without building them
+ECO_PRODUCTS = eco_frozen:0_frozen.spef eco_replace:1_replace.odb eco_repair:2_repair.odb eco_route:3_route.odb \
+               eco_hold:3_hold.odb eco_final:6_final.odb
+
+eco-fresh: final-fresh kit-fresh
+	@status=0; $(call fresh_lines,$(ECO_BUILD),$(SETTINGS),$(ECO_PRODUCTS)) \
+	[ $$status -eq 0 ] || echo "own checks of $(BLOCK)_eco: the build is missing or stale, nothing was started; run make eco"; \
+	exit $$status
+
+eco-own-checks: eco-fresh
 	@status=0; \
 	for entry in $(ECO_OWN_CHECKS); do \
 	  target=$${entry%%:*}; key=$${entry#*:}; \

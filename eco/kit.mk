@@ -9,7 +9,7 @@ FROZEN_DB    ?= build/orc_cache/6_final.odb
 PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 
-.PHONY: kit-update check-kit check-eco FORCE
+.PHONY: kit-update kit-fresh check-kit check-eco FORCE
 
 # ------------------------------------------------------------------------------
 # Updated views
@@ -32,10 +32,16 @@ FORCE:
 # Checks
 # ------------------------------------------------------------------------------
 
-check-kit: $(KIT_DIR)/libs.txt
+# The views as built, checked for freshness without building them
+kit-fresh:
+	@inputs=$$($(PYTHON_EXE) eco/kit_update.py --inputs) && \
+	  flow/stamp.sh --check $(KIT_DIR)/stamps/kit_update $(KIT_DIR)/libs.txt "$(KIT_SETTINGS)" eco/kit_update.py $$inputs || \
+	  { echo "kit update: missing or stale, nothing was started; run make kit-update"; exit 1; }
+
+check-kit: kit-fresh
 	$(PYTHON_EXE) eco/check_kit.py --generated $(KIT_DIR)
 
 # Banned instances, macro places and supply wiring of the ECO database
-check-eco: $(KIT_DIR)/libs.txt
+check-eco: kit-fresh
 	ECO_DB=$(ECO_DB) FROZEN_DB=$(FROZEN_DB) BANNED=$(KIT_DIR)/banned.txt \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit eco/check_eco.tcl

@@ -67,9 +67,12 @@ views-eco:
 
 view-files: $(VIEW_FILES)
 
+# The stamp holds the content of the database, its GDS, the extraction rules
+# and the scripts that write the views, so that a view is written again when
+# any of them changes and never from a script's date alone
 $(VIEW_DIR)/stamps/database: FORCE
 	@test -f $(VIEW_DB) || { echo "views: no $(VIEW_DB); build it first (make signoff)"; exit 1; }
-	@flow/stamp.sh $@ "" $(VIEW_DB) $(VIEW_GDS)
+	@flow/stamp.sh $@ "" $(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_SCRIPTS) $(MODEL_SCRIPTS) $(BLOCK_INPUTS)
 
 # ------------------------------------------------------------------------------
 # Steps
@@ -88,22 +91,22 @@ endef
 $(VIEW_DIR)/$(BLOCK).gds: $(VIEW_DIR)/stamps/database
 	$(call run_view,gds,{ cp $(VIEW_GDS) $@.tmp && mv $@.tmp $@; })
 
-$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DIR)/stamps/database $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK).lef: $(VIEW_DIR)/stamps/database
 	$(call run_view,lef,VIEW_STEP=lef $(VIEW_RUN))
 
-$(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DIR)/stamps/database $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK).v $(VIEW_DIR)/$(BLOCK)_physical.v &: $(VIEW_DIR)/stamps/database
 	$(call run_view,netlist,VIEW_STEP=netlist $(VIEW_RUN))
 
-$(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DIR)/stamps/database $(VIEW_RULES) $(VIEW_SCRIPTS)
+$(VIEW_DIR)/$(BLOCK)_%.spef: $(VIEW_DIR)/stamps/database
 	$(call run_view,spef_$*,VIEW_STEP=spef VIEW_CORNER=$* $(VIEW_RUN))
 
 # The min and max Liberty models of a corner come from one OpenSTA session on
 # the view files (flow/timing_model.tcl)
 $(VIEW_DIR)/$(BLOCK)_%_min.lib $(VIEW_DIR)/$(BLOCK)_%_max.lib: $(VIEW_DIR)/$(BLOCK)_%.spef $(VIEW_DIR)/$(BLOCK).v \
-        $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK)_func.sdc $(MODEL_SCRIPTS)
+        $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLOCK)_func.sdc
 	$(call run_view,lib_$*,VIEW_CORNER=$* $(MODEL_RUN))
 
-$(VIEW_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef)
+$(VIEW_DIR)/$(BLOCK)_%.sdc: $(VIEW_DIR)/stamps/database constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(BLOCK)_$(corner).spef)
 	$(call run_view,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* $(VIEW_RUN))
 
 # ------------------------------------------------------------------------------

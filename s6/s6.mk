@@ -6,7 +6,7 @@ S6_BLOCK := orc_cache_s6
 S6_BUILD := build/$(S6_BLOCK)
 S6_SRC   := $(S6_BUILD)/src
 
-.PHONY: s6-src s6-flow s6-early s6-banned s6-own-checks signoff-s6 release-s6 views-s6 model-accuracy-s6 ci-s6
+.PHONY: s6-fresh s6-src s6-flow s6-early s6-banned s6-own-checks signoff-s6 release-s6 views-s6 model-accuracy-s6 ci-s6
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -40,9 +40,14 @@ s6-src: $(S6_SRC)/patched
 S6_FLOW_INPUTS = $(sort $(wildcard flow/orc_cache/*.tcl)) eco/kit_update.tcl $(KIT_FILES)
 S6_MAKE        = $(MAKE) --no-print-directory BLOCK=$(S6_BLOCK) DESIGN_TOP=orc_cache SLOTS=6 RTL_DIR=$(S6_SRC)/rtl BLOCK_INPUTS="$(S6_FLOW_INPUTS)"
 S6_STAGES      = synth floorplan pdn global_place place scan cts global_route route repair final gds picture \
-                 check-floorplan ci-floorplan final-floorplan final-slvt-share scan-shift routed-picture
+                 check-floorplan ci-floorplan routed-picture
+S6_CHECKS      = final-floorplan final-slvt-share scan-shift
 
 $(addprefix s6-,$(S6_STAGES)): s6-%: $(S6_SRC)/patched $(KIT_DIR)/libs.txt
+	@$(S6_MAKE) $*
+
+# Own checks on the final database build nothing (s6-fresh below)
+$(addprefix s6-,$(S6_CHECKS)): s6-%: s6-fresh
 	@$(S6_MAKE) $*
 
 s6-flow: s6-gds
@@ -56,8 +61,14 @@ s6-early: $(S6_SRC)/patched $(KIT_DIR)/libs.txt
 # Own checks and sign-off
 # ------------------------------------------------------------------------------
 
+# The derivative's patched copy and stages as built, and the kit update's
+# views, checked for freshness without building them
+s6-fresh: kit-fresh
+	@flow/stamp.sh --check $(S6_BUILD)/stamps/s6_src $(S6_SRC)/patched "" $(S6_SRC_INPUTS)
+	@$(S6_MAKE) final-fresh
+
 # No cell that the kit update bans, in the final database
-s6-banned: $(KIT_DIR)/libs.txt
+s6-banned: s6-fresh
 	CHECK_DB=$(S6_BUILD)/6_final.odb BANNED=$(KIT_DIR)/banned.txt $(OPENROAD_RUN) scripts/check_banned.tcl
 
 # A failing one whose name stands as a key in signoff/pending is open and does
@@ -65,7 +76,7 @@ s6-banned: $(KIT_DIR)/libs.txt
 S6_OWN_CHECKS += s6-final-floorplan:s6_floorplan s6-final-slvt-share:s6_slvt_share s6-scan-shift:s6_scan_shift \
                  s6-banned:s6_banned
 
-s6-own-checks:
+s6-own-checks: s6-fresh
 	@status=0; \
 	for entry in $(S6_OWN_CHECKS); do \
 	  target=$${entry%%:*}; key=$${entry#*:}; \

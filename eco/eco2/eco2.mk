@@ -7,7 +7,7 @@ ECO2_SRC   := $(ECO2_BUILD)/src
 ECO2_ENV    = BUILD_DIR=$(BUILD) ECO_DIR=$(ECO2_BUILD) KIT_UPDATE_DIR=$(KIT_DIR) START_DB=$(ECO_BUILD)/6_final.odb \
               THREADS=$(THREADS)
 
-.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-setup eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
+.PHONY: eco2-fresh eco2 eco2-src eco2-synth eco2-patch eco2-repair eco2-route eco2-hold eco2-setup eco2-route-held eco2-final eco2-bench eco2-bench-frozen \
         eco2-model eco2-lint eco2-scan-shift eco2-xcheck eco2-own-checks signoff-eco2 release-eco2 views-eco2 model-accuracy-eco2
 
 # ------------------------------------------------------------------------------
@@ -183,9 +183,22 @@ eco2-model: $(ECO2_SRC)/patched
 
 ECO2_SCAN_DIR := $(ECO2_BUILD)/scan_shift
 
+# Release 1.1's stages as built, with the kit update's and the frozen flow's
+# under them, checked for freshness without building them
+ECO2_PRODUCTS = eco2_src:src/patched eco2_synth:synth/1_synth.v eco2_cones:patch.tcl eco2_patch:1_patch.odb \
+                eco2_repair:2_repair.odb eco2_route:3_route.odb eco2_hold:3_hold.odb eco2_setup:3_setup.odb \
+                eco2_final:6_final.odb
+
+eco2-fresh: eco-fresh
+	@status=0; $(call fresh_lines,$(ECO2_BUILD),$(SETTINGS),$(ECO2_PRODUCTS)) \
+	for file in $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/reports/6_final_scan_chains.txt; do \
+	  [ -f $$file ] || { echo "stale: $$file (missing)"; status=1; }; done; \
+	[ $$status -eq 0 ] || echo "own checks of $(BLOCK)_eco2: the build is missing or stale, nothing was started; run make eco2"; \
+	exit $$status
+
 # The chains of the ECO database through the frozen shift test, with the chain
 # lengths that the final stage traced
-eco2-scan-shift: $(ECO2_BUILD)/6_final.odb scripts/scan_cells.tcl scripts/scan_shift_tb.sv
+eco2-scan-shift: eco2-fresh scripts/scan_cells.tcl scripts/scan_shift_tb.sv
 	@mkdir -p $(ECO2_SCAN_DIR)
 	SCAN_CELLS=$(ECO2_SCAN_DIR)/cells.v $(YOSYS) -q -c scripts/scan_cells.tcl > $(ECO2_SCAN_DIR)/cells.log 2>&1
 	$(VERILATOR) --binary --timing -j $(THREADS) --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
@@ -206,7 +219,7 @@ ECO2_OWN_CHECKS = check-eco2:eco2_database eco2-scan-shift:eco2_scan_shift eco2-
 check-eco2:
 	@$(MAKE) --no-print-directory check-eco ECO_DB=$(ECO2_BUILD)/6_final.odb FROZEN_DB=$(ECO_BUILD)/6_final.odb
 
-eco2-own-checks: $(ECO2_BUILD)/6_final.odb
+eco2-own-checks: eco2-fresh
 	@status=0; \
 	for entry in $(ECO2_OWN_CHECKS); do \
 	  target=$${entry%%:*}; key=$${entry#*:}; \
