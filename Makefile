@@ -41,6 +41,8 @@ all: flow
 -include flow/views.mk
 -include s6/s6.mk
 -include s6/bench.mk
+-include eco/s6_eco/s6_eco.mk
+-include eco/s6_eco/bench.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -260,7 +262,8 @@ signoff-frozen: $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
-# The six-slot derivative (s6/s6.mk) runs beside the rest from the start. The
+# The six-slot derivative (s6/s6.mk), then its metal-only ECO
+# (eco/s6_eco/s6_eco.mk), run beside the rest from the start. The
 # frozen block, then the kit update's ECO on its final database (eco/eco.mk),
 # each signed off against its own configuration. Once the frozen GDS is
 # written, its own checks and sign-off run beside the ECO's stages, which
@@ -269,7 +272,7 @@ signoff-frozen: $(BUILD)/6_final.gds
 # either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-s6 & derivative=$$!; \
+	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; exit $$d; } & derivative=$$!; \
 	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds; then \
 	  $(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
 	  $(MAKE) --no-print-directory eco || status=1; \
@@ -286,7 +289,7 @@ signoff:
 # a folder of its own. Each needs the record of its configuration's last
 # signoff run --record (make signoff), and reads the built databases as they
 # are: it builds nothing.
-release: release-frozen release-eco release-eco2 release-s6
+release: release-frozen release-eco release-eco2 release-s6 release-s6e
 
 release-frozen:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

@@ -314,7 +314,8 @@ Offset   Name          Access  Reset       Contents
 0x010    CONTROL       RW      0x1         Bit 0 ``enable``: posts are taken. Bit 1 ``clear``:
                                            writing 1 clears every counter, reads 0
 0x014    STATUS        RO                  Bit 0 fetch outstanding. Bit 1 post waiting.
-                                           Bits 11:8 ``SLOTS``
+                                           Bit 2 ``fault`` (six-slot block from release 1.3,
+                                           0 elsewhere). Bits 11:8 ``SLOTS``
 0x018    RELEASE       RW      0           Write: bits 23:0 give the QPN to release, other bits
                                            and ``apb_pstrb`` are ignored (section 4.2). Read:
                                            bits 23:0 QPN of the last release, bits 27:24 slots
@@ -336,6 +337,14 @@ completes with ``PSLVERR`` and changes nothing. Read data is 0 on every access t
 A counter increments in the cycle its event leaves the block, and a read returns a value taken in the core
 domain after the read began.
 
+``STATUS.fault`` tells software that a queue pair needs a release without reading ``ERRORS`` and
+``OVERRUNS``. It is set in the cycle a descriptor with ``error`` or ``overrun`` leaves the block, which is the
+cycle in which ``ERRORS`` or ``OVERRUNS`` increments. A core reset and a write of 1 to ``CONTROL.clear`` clear
+it in the cycle in which they zero the counters, and nothing else does. It therefore reads 1 exactly when
+``ERRORS`` or ``OVERRUNS`` has counted since the counters were last zeroed. When a clear and such a descriptor
+fall in the same cycle, the counters end at 0 and ``fault`` ends at 0 with them. A counter that wraps to 0
+leaves ``fault`` at 1. The bit is read as 0 on the eight-slot block, whose ``STATUS`` is unchanged.
+
 7 Resets
 --------
 
@@ -355,6 +364,7 @@ Outstanding fetch           Cancelled, its refill as section 5 says           Un
 ``desc_valid``              0                                                 Unchanged
 ``ctx_out_valid``           0, a beat not yet taken is withdrawn              Unchanged
 ``CONTROL``, counters       Reset values                                      Unchanged
+``STATUS.fault``            0                                                 Unchanged
 ``RELEASE``                 Reset value                                       Unchanged
 Release in progress         Cancelled                                         Completes in the core
 ``SCRATCH``                 Unchanged                                         0

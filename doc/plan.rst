@@ -948,3 +948,151 @@ t+6 byte-count loop        Positive, repaired with guard   127.5        6.1     
 After the tree the byte-count loop keeps only 6.1 ps, because the hold repair of the count banks' write data puts
 ``BUFx2`` buffers on nets that the loop shares, one of them driving a write-data bit of every bank. The global
 route's guarded repair takes it back to 123.7 ps. Sign-off gave +49.6 ps of setup at SS and +5.0 ps of hold at FF.
+
+12 Metal-only ECO of release 1.3
+--------------------------------
+
+Release 1.3 gives the six-slot derivative ``STATUS`` bit 2, ``fault`` (interface document, section 6). The fix is
+made on the derivative's signed-off database (``build/orc_cache_s6/6_final.odb``) as if its base layers were
+already made. Every cell keeps its master and its place, so no cell is added, removed, moved, resized or given
+another Vt, and the change is made only by wiring spare cells of section 11.8 on M2 to M7. M8 and M9 keep the
+grid's straps as they are. The level is ``orc_cache_s6_eco``. Its RTL and bench patches and its stages are in
+``eco/s6_eco/``, and make applies the patches to a copy of the derivative's patched sources under
+``build/orc_cache_s6_eco/src/``. The eight-slot block and the derivative's own sources, flow and database do not
+change.
+
+12.1 Logic
+~~~~~~~~~~
+
+The register is set by the events that increment ``ERRORS`` and ``OVERRUNS`` and cleared by ``counter_zero``
+(core reset or ``CONTROL.clear``), which zeroes the counters in the same cycle. Clear wins over an event in the
+same cycle, as it does for the counters. The spare flop is an ``SDFHx1`` with no reset pin and no clock gate, so
+the register is written in the RTL with the core reset acting synchronously and with the ungated ``clk``, and the
+patched RTL's synthesis maps it to one flop that the ECO's flop matches register for register.
+
+=================================  =====  ========  =====================================================
+Register                           Bits   Change    Next state
+=================================  =====  ========  =====================================================
+``u_apb_regs.fault``               1      added     ``(fault | events[3] | events[4]) & ~counter_zero``
+``u_apb_regs.read_hold[2]``        1      changed   ``STATUS`` reads ``fault`` where it read 0
+=================================  =====  ========  =====================================================
+
+The synthesized register stores ``fault`` and its ``QN`` gives ``~fault``. The spare flop is wired the same way,
+so that equivalence holds without an inversion. Before the first core reset the register is unknown, and the
+core reset, which lasts at least two ``clk`` edges (interface document, section 7), loads 0 through the
+synchronous clear. A ``STATUS`` read completes only outside a core reset, so no read sees the unknown value.
+
+12.2 Cone
+~~~~~~~~~
+
+The database already holds every input of the cone. The enables of the ``ERRORS`` and ``OVERRUNS`` clock gates
+(``u_apb_regs.event_counter[3].u_gate.enable`` and ``[4]``) are each ``event | counter_zero``, and the gate
+that drives both takes the counters' shared ``~counter_zero`` on its ``B`` pin. Since
+``(fault | e3 | cz | e4 | cz) & ~cz`` equals ``(fault | e3 | e4) & ~cz``, the cone reads the two enables and
+``~counter_zero`` and needs no tap on the descriptor registers. ``STATUS`` is selected when the request index is
+``{3, 1, 0} = 001``, and the request index registers' ``QN`` give the inverted bits. The old read value of bit 2 is
+0 whenever ``STATUS`` is selected, so the new value is the old one OR (select AND ``fault``). The table below gives
+the seven gates, all taken from one spare cluster.
+
+===========  ========================================  ==============  ==============================
+Gate         Inputs                                    Output          Function
+===========  ========================================  ==============  ==============================
+``NOR2x1``   both counter enables                      ``any_event``   ``~(enable3 | enable4)``
+``AOI22x1``  flop ``QN``, ``any_event``, tie, tie      ``held``        ``fault | e3 | e4 | cz``
+``AND2x2``   ``~counter_zero``, ``held``               ``fault_next``  flop ``D``
+``INVx2``    old ``read_value[2]``                     ``not_read``
+``NAND2x1``  ``request_index[3]`` and ``[1]`` ``QN``   ``not_select``  index bit 3 or bit 1 set
+``OR2x2``    ``request_index[0]`` ``QN``, flop ``QN``  ``not_fault``   bit 0 clear or no fault
+``OAI22x1``  ``not_read`` twice, the two above         ``status_bit``  ``read_hold[2]`` ``D``
+===========  ========================================  ==============  ==============================
+
+The ``AOI22x1`` with both ``B`` inputs on the cluster's low net serves as a two-input NAND, so that no type is
+needed twice and the cluster's ``BUFx2`` stays free. The taps are found in the database by name and structure:
+the clock gates' enable pins, the driver of both enables (which must be an ``OAI21`` whose ``B`` net is the same
+for both and reaches no event input), the ``D`` pin of ``read_hold[2]`` and the ``QN`` pins of the request index
+registers (``eco/s6_eco/connect.tcl``). The stage stops if any of them differs.
+
+12.3 Spare cluster
+~~~~~~~~~~~~~~~~~~
+
+The APB registers sit at the core's west edge, from y = 96 to 137 um. Every cluster whose cone gates and flop are
+free is scored by the sum of Manhattan distances from its flop to the centre of each tap net and to the ``D`` pin
+of ``read_hold[2]``. Cluster 17 (flop at 22.5, 117.5 um) lies inside that group and wins by a factor of three, as
+the table below gives for the first four.
+
+=======  =============================  ======================================================
+Cluster  Sum of distances (um)          Place
+=======  =============================  ======================================================
+17       124.3                          West edge, among the APB registers
+18       400.8                          35 um east of them
+9        449.8                          46 um south
+10       504.6                          46 um south, 10 um further east
+=======  =============================  ======================================================
+
+The half-perimeter of each new or extended net on the connected database is 0.8 to 2.9 um inside the cluster,
+15.4 um from the ``OAI22x1`` to ``read_hold[2]``, and 17.6 to 36.9 um for the tapped nets, which already reach
+their other loads. A ``NOR2x1`` or ``OAI22x1`` drives 15 um of M2 to M4 with about 25 to 60 ps of slew at SS,
+against the limit of 320 ps, so no spare buffer is needed as a repeater. The cone adds one gate input to each
+tapped net (up to 1 fF).
+
+12.4 Nets
+~~~~~~~~~
+
+Seventeen nets change their pins: the seven new nets, the two counter enables, ``~counter_zero``, the request
+index ``QN`` nets of bits 0, 1 and 3, the old ``read_value[2]``, the flop's ``QN`` (which keeps its scan
+successor), the cluster's low net and the tie net that held the flop's ``D``. Each loses its wires and is routed
+again from incremental global guides. Every other net keeps its wires (section 12.6).
+
+12.5 Timing
+~~~~~~~~~~~
+
+The new paths, judged on estimated wires on the connected database (run s6e-1), are given in the table below in
+ps. Extraction is expected to move them by a few ps, since every new net is short.
+
+====================================================  ==============  ==============
+Path                                                  Setup, SS       Hold, FF
+====================================================  ==============  ==============
+Core reset register to the new flop                   +396.3
+New flop to itself (hold)                                             +37.9
+Request index (``apb_clk``) to ``read_hold[2]``       +523.5 (max delay)
+``release_qpn[2]`` to ``read_hold[2]``                +644.2
+Worst hold into ``read_hold[2]``                                      +20.2
+====================================================  ==============  ==============
+
+The counter enables keep their own paths with one more load: their worst setup path (``event_counter[3]``
+enable) keeps +258.4 ps. The cone is far from the stages that bind (range compare, landing select, 64-bit add
+and byte-count loop), and no clock, clock gate or tree cell changes.
+
+12.6 Route
+~~~~~~~~~~
+
+The guide stage wires the cone inside an incremental global route, destroys the wires of the seventeen nets and
+ends the incremental route, which gives the sixteen of them that still have two pins their guides
+(``eco/s6_eco/2_guides.tcl``). The tie net that held the flop's ``D`` keeps only its tie cell. Fill stays where it
+is, since no cell moves.
+
+The detailed router rips up and routes again every net of each window in its first pass, whatever changed (run
+eco-1), so a plain ``detailed_route`` after the incremental global route would give new wires to most of the
+block's 30,614 nets. The route stage therefore holds every other net for the run, as release 1.1's trial did
+(``eco/route_held.py``): its wires and the router's patches become special wiring of the same shapes, its cell
+pins are disconnected for the run, the sixteen nets are routed from their guides among them, and everything is
+put back afterwards. The held shapes are obstacles, so no held wire can move. The router's own check then runs
+again on the restored block over the box of the new wires, and the stage stops if the router or the check leaves a
+violation. The estimate of rerouted nets is therefore the sixteen routed nets with room for the tie net, and the
+sign-off configuration's goal is 20.
+
+12.7 Scan
+~~~~~~~~~
+
+The spare flop stays in the scan chain that the derivative's stitch gave it, with its ``SI``, ``SE`` and clock
+leaf unchanged, and its ``QN`` still drives its successor's ``SI``. In shift mode the flop shifts as before. In
+capture mode it takes ``fault_next``, as every functional flop takes its next state. The final stage traces the
+chains again, and the ECO's scan shift test flushes every chain of the ECO netlist.
+
+12.8 Checks
+~~~~~~~~~~~
+
+The ECO's sign-off configuration proves the database against the synthesized netlist of the patched copy, keeps
+the start database's ports, pins, pin order, outline, clock tree and base layers, and M8 and M9, and has goals of
+0 cells added, removed, resized and moved. The patched bench runs on the patched RTL, and its release 1.3 test must
+fail on the release 1.2 RTL.

@@ -117,7 +117,7 @@ ECO2_HELD_DIR := $(ECO2_BUILD)/route_held
 
 eco2-route-held: $(ECO2_BUILD)/2_repair.odb
 	@mkdir -p $(ECO2_HELD_DIR)/reports && ln -sf $(CURDIR)/$(ECO2_BUILD)/2_repair.odb $(ECO2_HELD_DIR)/2_repair.odb
-	$(ECO2_ENV) ECO_DIR=$(ECO2_HELD_DIR) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -no_splash eco/eco2/route_held.py \
+	$(ECO2_ENV) ECO_DIR=$(ECO2_HELD_DIR) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -no_splash eco/route_held.py \
 	  > $(ECO2_HELD_DIR)/route.log 2>&1
 
 # The final stage also writes the DEF, netlist, SPEF and scan chain report

@@ -9,14 +9,23 @@ import time
 import odb
 from openroad import Design, Tech
 
+# Each ECO names its start and end databases, the property that marks its
+# changed nets, and whether fill goes back before the route; the defaults are
+# release 1.1's
 eco_dir = os.environ["ECO_DIR"]
 threads = os.environ.get("ROUTE_THREADS", os.environ.get("THREADS", "4"))
 iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "10"))
+route_input = os.environ.get("ECO_ROUTE_INPUT", "2_repair.odb")
+route_output = os.environ.get("ECO_ROUTE_OUTPUT", "3_route.odb")
+stage = os.path.splitext(route_output)[0]
+mark = os.environ.get("ECO_MARK", "eco2_changed")
+refill = os.environ.get("ECO_ROUTE_FILL", "1") == "1"
+strict = os.environ.get("ECO_ROUTE_STRICT", "0") == "1"
 start = time.time()
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{eco_dir}/2_repair.odb")
+design.readDb(f"{eco_dir}/{route_input}")
 block = design.getBlock()
 db_tech = block.getDataBase().getTech()
 
@@ -26,7 +35,7 @@ def tcl(command):
 
 
 def is_new(obj):
-    return odb.dbBoolProperty.find(obj, "eco2_changed") is not None
+    return odb.dbBoolProperty.find(obj, mark) is not None
 
 
 tcl("source flow/setup.tcl")
@@ -37,9 +46,11 @@ os.makedirs(f"{eco_dir}/reports", exist_ok=True)
 # Fill
 # ------------------------------------------------------------------------------
 
-# The patch stage took the fill out to place the new cells. It goes back
-# before routing, so that the router sees every cell.
-tcl("filler_placement $fill_cells")
+# Release 1.1's patch stage took the fill out to place the new cells. It goes
+# back before routing, so that the router sees every cell. A metal-only ECO
+# keeps its fill where it was.
+if refill:
+    tcl("filler_placement $fill_cells")
 tcl("global_connect")
 
 # ------------------------------------------------------------------------------
@@ -87,8 +98,8 @@ def patches_by_net(def_file):
     return found
 
 
-tcl(f"write_def {eco_dir}/3_route_before.def")
-patches = patches_by_net(f"{eco_dir}/3_route_before.def")
+tcl(f"write_def {eco_dir}/{stage}_before.def")
+patches = patches_by_net(f"{eco_dir}/{stage}_before.def")
 def def_name(net):
     """A net's name without the escapes that DEF and the database may add."""
     return net.getName().replace("\\", "")
@@ -144,6 +155,12 @@ changed += crossing
 unit = block.getDbUnitsPerMicron()
 print(f"eco route: {len(crossing)} kept nets have wires in the box {region} and are routed again")
 
+# Pins of dont_touch cells (the spares) can only be disconnected with the
+# setting off; it comes back once the wires are restored
+untouchable = [i for i in block.getInsts() if i.isDoNotTouch()]
+for inst in untouchable:
+    inst.setDoNotTouch(False)
+
 kept = []
 shape_count = 0
 for net in held:
@@ -174,7 +191,7 @@ print(f"eco route: {len(kept)} nets held with {shape_count} shapes, {len(changed
 categories_before = {c.getName() for c in block.getMarkerCategories()}
 route_start = time.time()
 tcl(f"set_thread_count {threads}")
-tcl(f"detailed_route -output_drc {eco_dir}/reports/3_route_drc.rpt -droute_end_iter {iterations} -verbose 1")
+tcl(f"detailed_route -output_drc {eco_dir}/reports/{stage}_drc.rpt -droute_end_iter {iterations} -verbose 1")
 route_seconds = time.time() - route_start
 router_violations = sum(c.getMarkerCount() for c in block.getMarkerCategories() if c.getName() not in categories_before)
 
@@ -188,6 +205,9 @@ for net, wire, pins, swire in kept:
     for pin in pins:
         pin.connect(net)
     wire.attach(net)
+
+for inst in untouchable:
+    inst.setDoNotTouch(True)
 
 unrouted = [n.getName() for n in changed if n.getWire() is None]
 if unrouted:
@@ -206,11 +226,17 @@ y1 = min(b[1] for b in boxes) - margin
 x2 = max(b[2] for b in boxes) + margin
 y2 = max(b[3] for b in boxes) + margin
 unit = block.getDbUnitsPerMicron()
-tcl(f"drt::check_drc -box {{{x1 / unit} {y1 / unit} {x2 / unit} {y2 / unit}}} -output_file {eco_dir}/reports/3_route_check.rpt")
-with open(f"{eco_dir}/reports/3_route_check.rpt") as report:
+# The checker takes its box in database units
+check_report = f"{eco_dir}/reports/{stage}_check.rpt"
+if os.path.exists(check_report):
+    os.remove(check_report)
+result = tcl(f"drt::check_drc -box {{{int(x1)} {int(y1)} {int(x2)} {int(y2)}}} -output_file {check_report}")
+if not os.path.exists(check_report):
+    raise SystemExit(f"eco route: the router's check wrote no report: {result}")
+with open(check_report) as report:
     check_violations = sum(1 for line in report if line.startswith("violation type"))
 
-with open(f"{eco_dir}/reports/3_route.txt", "w") as report:
+with open(f"{eco_dir}/reports/{stage}.txt", "w") as report:
     report.write(f"nets held              {len(kept)}\n")
     report.write(f"held shapes            {shape_count}\n")
     report.write(f"changed nets routed    {len(changed) - len(crossing)}\n")
@@ -221,7 +247,10 @@ with open(f"{eco_dir}/reports/3_route.txt", "w") as report:
     report.write(f"check violations       {check_violations}\n")
     report.write(f"detailed route         {route_seconds:.0f} s\n")
     report.write(f"stage                  {time.time() - start:.0f} s\n")
-print(open(f"{eco_dir}/reports/3_route.txt").read())
+print(open(f"{eco_dir}/reports/{stage}.txt").read())
 
-design.writeDb(f"{eco_dir}/3_route.odb.tmp")
-os.replace(f"{eco_dir}/3_route.odb.tmp", f"{eco_dir}/3_route.odb")
+if strict and (router_violations or check_violations):
+    raise SystemExit(f"eco route: {router_violations} router and {check_violations} check violations remain")
+
+design.writeDb(f"{eco_dir}/{route_output}.tmp")
+os.replace(f"{eco_dir}/{route_output}.tmp", f"{eco_dir}/{route_output}")
