@@ -22,6 +22,11 @@ ECO2_SRC_INPUTS = $(ECO2_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt tb/mo
 $(ECO2_BUILD)/stamps/%: FORCE
 	@flow/stamp.sh $@ "$(SETTINGS)" $($(call upper,$*)_INPUTS)
 
+# The patched copy does not follow the thread count, so an own check run with
+# another count than the build does not copy it again
+$(ECO2_BUILD)/stamps/eco2_src: FORCE
+	@flow/stamp.sh $@ "" $(ECO2_SRC_INPUTS)
+
 $(ECO2_SRC)/patched: $(ECO2_BUILD)/stamps/eco2_src
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	@cp -r rtl tb model $(ECO2_SRC)/
