@@ -63,6 +63,20 @@ tcl("global_connect")
 # and its cell pins are disconnected, since the router crashes on access points
 # of pins on special nets. All of it is put back after the route.
 signal = [n for n in block.getNets() if n.getSigType() not in ("POWER", "GROUND") and not n.isSpecial()]
+# Kept nets named in ECO_ROUTE_EXTRA, one a line, lose their wires and are
+# routed again with the changed nets
+extra_names = set()
+if os.environ.get("ECO_ROUTE_EXTRA") and os.path.exists(os.environ["ECO_ROUTE_EXTRA"]):
+    extra_names = {line.strip() for line in open(os.environ["ECO_ROUTE_EXTRA"]) if line.strip()}
+extra = [n for n in signal if n.getName() in extra_names and not is_new(n)]
+if len(extra) != len(extra_names - {n.getName() for n in signal if is_new(n)}):
+    raise SystemExit(f"eco route: {os.environ['ECO_ROUTE_EXTRA']} names a net that the block does not have")
+for net in extra:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    odb.dbBoolProperty.create(net, mark, True)
+print(f"eco route: {len(extra)} kept nets named in the extra list are routed again")
+
 changed = [n for n in signal if is_new(n) and len(n.getITerms()) + len(n.getBTerms()) > 1]
 held = [n for n in signal if not is_new(n) and n.getWire() is not None]
 unrouted_kept = [n.getName() for n in signal if not is_new(n) and n.getWire() is None

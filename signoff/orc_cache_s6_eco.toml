@@ -121,11 +121,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The plan's estimate: the sixteen routed nets of the cone, with room for the
-# tie net that loses the flop's D
+# The plan's estimate: the sixteen routed nets of the cone, the tie net that
+# loses the flop's D, and the kept neighbours that the route's checked rounds
+# route again
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 40
 
 # ------------------------------------------------------------------------------
 # Modes

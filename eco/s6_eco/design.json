@@ -54,7 +54,7 @@
       "+test=full_set,victim_timing",
       "+test=forward,hold_timing",
       "+test=zero_length,overrun",
-      "+test=registers",
+      "+test=registers,status_fault",
       "+test=errors,models",
       "+test=random +seed=1",
       "+test=random +seed=2 +resets",

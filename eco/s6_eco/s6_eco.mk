@@ -67,6 +67,11 @@ s6e-synth: $(S6E_BUILD)/synth/1_synth.v
 # Stages on the derivative's database
 # ------------------------------------------------------------------------------
 
+# The derivative's own make, run with BLOCK=orc_cache_s6, names the kit
+# update's folder for that block as this ECO's, so the stages are defined at
+# the top level only
+ifneq ($(ECO_BUILD),$(S6E_BUILD))
+
 # Every cell keeps its master and place: the cone is wired from one spare
 # cluster and only the nets whose pins change are routed again
 S6E_SETTINGS       = $(S6E_SYNTH_SETTINGS)
@@ -77,7 +82,7 @@ S6E_COMMON         = flow/setup.tcl flow/$(S6_BLOCK)/setup.tcl flow/$(S6_BLOCK)/
 S6E_CONNECT_INPUTS = $(S6E_COMMON) eco/s6_eco/1_connect.tcl $(S6_BUILD)/6_final.odb
 S6E_GUIDES_INPUTS  = $(S6E_COMMON) eco/s6_eco/2_guides.tcl $(S6_BUILD)/6_final.odb $(S6E_BUILD)/1_connect.odb
 S6E_ROUTE_INPUTS   = flow/setup.tcl flow/$(S6_BLOCK)/setup.tcl flow/$(S6_BLOCK)/route.tcl $(S6_FLOW_INPUTS) eco/route_held.py \
-                     $(S6E_BUILD)/2_guides.odb
+                     eco/setup.tcl eco/s6_eco/setup.tcl eco/s6_eco/route.sh eco/s6_eco/route_check.tcl $(S6E_BUILD)/2_guides.odb
 S6E_FINAL_INPUTS   = $(S6E_COMMON) flow/$(S6_BLOCK)/place.tcl flow/corner_report.tcl flow/scan_order.tcl \
                      eco/s6_eco/3_final.tcl $(S6E_BUILD)/2_route.odb
 
@@ -104,11 +109,12 @@ $(S6E_BUILD)/2_guides.odb: $(S6E_BUILD)/stamps/s6e_guides
 
 # Only those nets are routed: every other net's wires are held as special
 # wiring for the run, since the detailed router otherwise rips up and routes
-# again every net of each window in its first pass (run s6e-1). The stage
-# stops if the router or its check afterwards leaves a violation.
+# again every net of each window in its first pass (run s6e-1). Rounds repeat
+# while a check of the restored block finds a violation on a changed net, and
+# the stage stops if one remains (eco/s6_eco/route.sh).
 $(S6E_BUILD)/2_route.odb: $(S6E_BUILD)/stamps/s6e_route
 	$(call s6e_stage,2_route,$(S6E_ENV) ECO_ROUTE_INPUT=2_guides.odb ECO_ROUTE_OUTPUT=2_route.odb ECO_MARK=s6_eco_changed \
-	  ECO_ROUTE_FILL=0 ECO_ROUTE_STRICT=1 ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -no_splash eco/route_held.py)
+	  ECO_ROUTE_FILL=0 ECO_ROUTE_STRICT=1 ROUTE_THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) eco/s6_eco/route.sh)
 
 # The final stage also writes the DEF, netlist, SPEF and scan chain report
 $(S6E_BUILD)/6_final.odb: $(S6E_BUILD)/stamps/s6e_final
@@ -119,6 +125,8 @@ $(S6E_BUILD)/6_final.def $(S6E_BUILD)/6_final.v $(S6E_BUILD)/6_final.spef: $(S6E
 $(S6E_BUILD)/6_final.gds: $(S6E_BUILD)/6_final.odb $(S6E_BUILD)/6_final.def flow/gds.py
 	$(call s6e_stage,6_gds,$(PYTHON_EXE) flow/gds.py $(S6E_BUILD)/6_final.def $@.tmp orc_cache)
 	@mv $@.tmp $@
+
+endif
 
 s6e-connect: $(S6E_BUILD)/1_connect.odb
 s6e-guides:  $(S6E_BUILD)/2_guides.odb
@@ -222,9 +230,8 @@ model-accuracy-s6e:
 # CI
 # ------------------------------------------------------------------------------
 
-# The patches must apply, and the patched RTL and bench must elaborate
-S6E_BENCH_SOURCES = $(S6_BENCH_SOURCES:$(S6_SRC)/%=$(S6E_SRC)/%)
-
+# The patches must apply, and the patched RTL and bench (eco/s6_eco/bench.mk)
+# must elaborate
 s6e-lint: $(S6E_SRC)/patched
 	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	  $(S6E_BENCH_SOURCES) -v $(BENCH_CELLS)
