@@ -495,8 +495,137 @@ were not measured by a solver or a timer.
      - Route stage violation count by region.
      - closed: the detailed route ended with 0 violations in runs s6-3, s6-4 and s6-5
 
-9 Not adopted
--------------
+9 Release 1.3 review
+--------------------
+
+The requirements, the interface document's ``STATUS.fault`` paragraph and reset table, and the plan's section 12
+were reviewed by working concrete cases through the RTL patch, the wiring script, the connected database's
+reports and the derivative's netlist and reports. No stage was run for the review, which took place while the
+first route of the ECO was running. The findings and the tests or runs that cover them are listed in the table
+below. Bench tests are named as in ``+test=NAME`` of the release 1.3 bench (``eco/s6_eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S6E-1
+     - The bench has no test of the bit. Every ``STATUS`` read is masked with ``0x0F03`` or ``0x0F00``, the
+       reference model has no fault state, and the mutants ``fault <= (fault | events[3]) & ~counter_zero`` and
+       ``fault <= fault | events[3] | events[4]`` pass every run.
+     - high
+     - A bench patch with a run of the bit, bit 2 in every ``STATUS`` compare, and the model predicting it from
+       its own counter zeroing; the run must fail on the release 1.2 RTL.
+     - ``status_fault``; sign-off bench and mutants; ``make s6e-bench-frozen``
+     - closed by run s6e-1: ``status_fault`` and the model's prediction of the bit on every ``STATUS`` read; the
+       test fails on the release 1.2 RTL (``make s6e-bench-frozen``), 12 runs pass, and the sign-off draw caught 29
+       of 30 mutants. Both mutants of the failing case were built by hand and fail ``status_fault``: the overrun dropped at
+       cycle 2001 (``fault clear after an error or overrun counted``) and the clear dropped at cycle 1193
+       (``fault set with no error or overrun counted``)
+   * - S6E-2
+     - A ``CONTROL.clear`` and an ``error`` or ``overrun`` descriptor in the same ``clk`` cycle, and one cycle
+       apart each way. The counters and the bit take the same ``counter_zero``, so the bit ends at 0 with the
+       counters when they meet, and at 1 when the descriptor is one cycle later.
+     - none
+     - None. The test must place the descriptor at fixed ``clk`` offsets from the clear.
+     - ``status_fault``
+     - closed by run s6e-1: ``status_fault`` moves an error descriptor one cycle per trial across a clear and
+       finds exactly one step, at the shared cycle, where the bit and both counters end at 0; an overrun in that
+       cycle ends at 0 and one cycle later at 1
+   * - S6E-3
+     - A core reset alone and an APB reset alone in mid-traffic, and a ``STATUS`` read whose setup phase is in
+       the first ``apb_clk`` cycle after each. The core side leaves reset about 17 ``clk`` cycles before the APB
+       side, so an error header in the first ``clk`` cycle after the core reset can rightly give ``fault`` = 1
+       on the first read.
+     - low
+     - None in the RTL. The test must accept 1 on that first read when an error descriptor has left since.
+     - ``status_fault``; the reset runs with bit 2 compared
+     - closed by run s6e-1: ``status_fault`` reads the bit after a core reset alone and an APB reset alone in
+       mid-traffic and in the first access after each, and accepts 1 after an error header in the first ``clk``
+       cycle after the core reset
+   * - S6E-4
+     - The spare flop keeps ``SI``, ``SE``, its clock leaf and its ``QN`` link to ``release_qpn[9]``, so the chain
+       and its length are unchanged. The shift test takes its lengths from the ECO's own trace and cannot see a
+       change of length.
+     - low
+     - Compare the ECO's chain lengths with the derivative's.
+     - ``make s6e-scan-shift``, which now also compares the lengths; floorplan check of chained flops
+     - closed by run s6e-1: every chain keeps the derivative's length, the comparison fails on a report with
+       one length changed, and the shift test and the floorplan check pass
+   * - S6E-5
+     - Hold at FF rests on estimated wires: ``read_hold[2]`` +20.2 ps and the flop's ``QN`` to
+       ``release_qpn[9]/SI`` +20.0 ps. The derivative needed nine Vt swaps after its route, which a metal-only
+       fix may not make.
+     - medium
+     - Judge on extracted wires, report every path from the new flop, and keep the cluster's ``BUFx2`` as a
+       delay if a hold path fails.
+     - Final stage's changed-path report; sign-off slack at FF and SS
+     - closed by run s6e-1: on extracted wires the flop's loop keeps +38.7 ps, ``read_hold[2]`` +34.4 ps and
+       the scan successor's ``SI`` +20.2 ps at FF; sign-off hold +5.0 ps at FF, unchanged. The ``BUFx2`` was not
+       needed
+   * - S6E-6
+     - The first route rewired the whole block: after the incremental global route the detailed router read
+       306,373 guides, as many as a full route, and its first pass cost as much.
+     - medium
+     - Hold every other net's wires during the route, count the rerouted nets against the start database, and
+       stop on a remaining violation.
+     - Route stage report; sign-off frozen figure ``nets_rerouted`` and goals
+     - closed by run s6e-1: every other net is held during the route, rounds are checked in a second session
+       (the router missed three corner spacings against held wires), and sign-off counts 23 nets rerouted against
+       the plan's 40
+   * - S6E-7
+     - The connect stage's report lists endpoints that no path through the cone reaches (counter enables,
+       request index ``D``), and OpenSTA did not find three tapped nets by their escaped names.
+     - medium
+     - Report through the cone gates' output pins only.
+     - Connect stage report
+     - closed: the report runs through the seven gates' output pins; its worst hold is ``read_hold[2]`` at
+       +20.2 ps and the flop at +37.9 ps on estimated wires (run s6e-1)
+   * - S6E-8
+     - The four-state check runs on the RTL only and does not read ``apb_prdata``; the spare flop has no reset.
+     - low
+     - None in the design. The flop loads 0 at the first core reset edge.
+     - ``make s6e-xcheck``; sign-off gatesim on the final netlist from random and all-ones starts
+     - closed by run s6e-1: the four-state test passes on the patched RTL (596 samples), and sign-off gatesim
+       runs every bench run on the final netlist from three random starts and all ones, 24 of 24
+   * - S6E-9
+     - Slew of new and tapped nets: the new nets are at 58 ps or less at SS, the most loaded tap at 166 ps,
+       against 320 ps.
+     - low
+     - None.
+     - Sign-off electrical
+     - closed by run s6e-1: sign-off electrical passes, the worst data slew unchanged at 240.1 ps at SS
+   * - S6E-10
+     - The structural tap of ``~counter_zero`` would also accept a netlist whose ``B`` net is only
+       ``~counter_clear``, with the core reset folded into an event input.
+     - low
+     - None beyond the stage's own checks. The equivalence check stands against it.
+     - Sign-off equiv
+     - closed by run s6e-1: equiv passes (6 of 6); the stage's structural checks are kept as they are
+   * - S6E-11
+     - The equivalence check must pair ``spare_17_flop`` with the synthesized ``u_apb_regs.fault``, whose names
+       differ. The flop cannot be renamed, since the frozen check keeps the clock tree's sinks.
+     - low
+     - None.
+     - Sign-off equiv
+     - closed: equiv passed on the connected database (6 of 6) and on the final one (run s6e-1)
+   * - S6E-12
+     - A ``CONTROL`` write with ``apb_pstrb[0]`` = 0, a ``CONTROL`` write during a core reset, and a counter that
+       wraps to 0 all behave as the interface document gives.
+     - none
+     - None.
+     - ``status_fault``
+     - partly closed by run s6e-1: ``status_fault`` writes the clear bit without byte strobe 0 and the bit is
+       kept. A ``CONTROL`` write during a core reset is not tested for the bit, and a counter wrap, which takes
+       2^32 events, is not tested (open)
+
+10 Not adopted
+--------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.
 Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels, and the

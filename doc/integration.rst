@@ -508,3 +508,36 @@ The views are built as in section 11, and their Liberty models passed ``make mod
 (plan, section 11.8). The spare flops sit in the scan
 chains like any other flop, so a fix that uses one keeps the chain lengths of run s6-5. The chain lengths change
 with every layout run, and the stitching report of the run that made the database is the one to use.
+
+13 Release 1.3 of the derivative
+--------------------------------
+
+``orc_cache_s6_eco`` (release 1.3) is the derivative with ``STATUS`` bit 2, ``fault`` (interface document,
+section 6), made by a metal-only ECO on the derivative's database. It reads 1 once a descriptor with ``error`` or
+``overrun`` has left the block since the last core reset or write of 1 to ``CONTROL.clear``, exactly when
+``ERRORS`` or ``OVERRUNS`` has counted since they were zeroed. Software that polls ``STATUS`` can test this bit
+before it reads the counters. The bit is 0 after a core reset and is kept through an APB reset. The eight-slot
+block reads it as 0.
+
+Every cell of the derivative keeps its master and its place, and M8 and M9 are unchanged, so the die, pins,
+supply straps, clock tree, scan chains and their lengths are those of section 12. Its database is
+``build/orc_cache_s6_eco/6_final.odb``, and ``make views-s6e`` writes its views into
+``build/orc_cache_s6_eco/views/`` under the names ``orc_cache_s6*``. The timing of the ports differs from that of
+release 1.2 only where the rerouted nets run, none of which reaches a port.
+
+Spare cluster 17 (the west edge, among the APB registers) holds the fix and keeps only its ``BUFx2``. The other 23
+clusters are untouched, so 23 clusters of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI22x1``, ``OAI22x1`` and one ``SDFHx1`` remain for a next fix, as listed below by place (flop positions in
+um, from the derivative's placement).
+
+======================  ====================================================================================
+Rows (y of the flops)   Clusters and flop x
+======================  ====================================================================================
+South, y 18 to 25       1 (22.5), 2 (57.0), 3 (91.6), 4 (130.1), 5 (160.7), 6 (201.3), 7 (229.8), 8 (264.4)
+Middle, y 71            9 (26.5), 10 (33.1), 12 (130.1), 13 (131.7)
+North, y 107 to 117     11 (91.6), 14 (157.3), 15 (265.8), 16 (264.4), 18 (57.0), 19 (91.6), 20 (126.1),
+                        21 (157.7), 22 (157.3), 23 (247.8), 24 (264.4)
+======================  ====================================================================================
+
+Cluster 7's flop is an ``SDFHx2``, and cluster 20's flop is an RVT ``SDFHx1``, as the derivative's repairs left
+them.

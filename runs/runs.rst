@@ -368,6 +368,17 @@ are standard cells without taps.
      - 0
      - 28,567
      - s6_2.rst
+   * - s6e-1
+     - release 1.3 metal-only ECO of 2905c2b on the s6-5 database: spare cluster 17, held-wire route in four
+       checked rounds; slack and hold of the sign-off command
+     - final, GDS and sign-off
+     - +49.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 28,567
+     - s6e_1.rst
 
 Overflow and DRC counts start at global and detailed routing. From run cts-1 on, slack and hold are those of
 global routing with the built tree, and DRC is the detailed router's violation count at the last iteration that
@@ -408,4 +419,5 @@ signoff_9.rst          All three databases from a clean clone by one make signof
 mutants_3.rst          Release 1.1 bench: every slot of the neighbour-way test, the release-hold count
 s6_1.rst               Derivative placement: line manager trials, density cap, port pass on scan_out
 s6_2.rst               Derivative layout to sign-off: tree, route, route repair, sign-off and views
+s6e_1.rst              Release 1.3: spare wiring, held-wire route in checked rounds, sign-off against release 1.2
 =====================  ==========================================================

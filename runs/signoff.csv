@@ -71,3 +71,21 @@ orc_cache_s6,setup_slack_ns,0.049594
 orc_cache_s6,synth_cells,21839
 orc_cache_s6,timed_endpoints,23960
 orc_cache_s6,wire_length_um,344514
+orc_cache_s6_eco,bench_cycles,5389
+orc_cache_s6_eco,bench_cycles_per_header,2
+orc_cache_s6_eco,bench_latency_cycles,9
+orc_cache_s6_eco,bench_sustained_end_ns,5508.4
+orc_cache_s6_eco,bench_sustained_start_ns,804.4
+orc_cache_s6_eco,cell_area_um2,4136.86
+orc_cache_s6_eco,core_area_um2,38220.6
+orc_cache_s6_eco,die_area_um2,40030.8
+orc_cache_s6_eco,excepted_endpoints,424
+orc_cache_s6_eco,exceptions,14
+orc_cache_s6_eco,hold_slack_ns,0.005017
+orc_cache_s6_eco,max_delays_ns,1.176
+orc_cache_s6_eco,period_ns,1.176
+orc_cache_s6_eco,power_mw,118.491
+orc_cache_s6_eco,setup_slack_ns,0.049897
+orc_cache_s6_eco,synth_cells,21788
+orc_cache_s6_eco,timed_endpoints,23962
+orc_cache_s6_eco,wire_length_um,344572
