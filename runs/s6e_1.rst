@@ -93,10 +93,17 @@ order, outline, clock tree, base layers, M8 and M9. The bench ran 12 runs with `
 among them, coverage was 100% of lines and branches, and 29 of 30 mutants and 20 of 20 control mutants were
 caught (the survivor is the allocator's CAPTURE term of release 1.2).
 
+``make views-s6e`` (``-j3 THREADS=2``) wrote the views into ``build/orc_cache_s6_eco/views/``, each Liberty
+model in a session of its own corner, and ``make model-accuracy-s6e`` passed with 0 failures: 854 input and 602
+output times a corner, at most 1.0 ps optimistic, at 40 fF.
+
 The two mutants that the review named (design review, S6E-1) were built by hand into the release 1.3 bench and
 both fail ``status_fault``: with the overrun left out of the next state at cycle 2001 (``fault clear after an
 error or overrun counted since the last clear``), and with the clear left out at cycle 1193 (``fault set with no
 error or overrun counted since the last clear``).
+
+``make release-s6e`` on the same build gave ``SIGNOFF PASS orc_cache_s6_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``.
 
 The chain length comparison of ``make s6e-scan-shift`` was seen to fail on a bad input: with chain 1 of the
 derivative's report raised by one, it printed ``s6e scan: chain lengths differ from the derivative's`` and the
