@@ -420,4 +420,5 @@ mutants_3.rst          Release 1.1 bench: every slot of the neighbour-way test, 
 s6_1.rst               Derivative placement: line manager trials, density cap, port pass on scan_out
 s6_2.rst               Derivative layout to sign-off: tree, route, route repair, sign-off and views
 s6e_1.rst              Release 1.3: spare wiring, held-wire route in checked rounds, sign-off against release 1.2
+signoff_10.rst         All four levels from a clean clone by one make signoff, byte for byte; own checks build nothing
 =====================  ==========================================================
