@@ -6,7 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk     -period 1176  [get_ports clk]
+# The core clock runs at 850 MHz. A speed grade sets CORE_PERIOD in ps, and the
+# core ports then keep their budgets' share of the 1,176 ps period.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1176}]
+proc core_budget {ps} { expr {int(ceil($ps * $::core_period / 1176.0))} }
+
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -51,11 +56,11 @@ set apb_outside  [at_mean_arrival apb_clk]
 # ------------------------------------------------------------------------------
 
 set header_inputs [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay {*}$core_outside -max 410 $header_inputs
+set_input_delay {*}$core_outside -max [core_budget 410] $header_inputs
 set_input_delay {*}$core_outside -min 0   $header_inputs
 
 set descriptor_outputs [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core_outside -max 470 $descriptor_outputs
+set_output_delay {*}$core_outside -max [core_budget 470] $descriptor_outputs
 set_output_delay {*}$core_outside -min 0   $descriptor_outputs
 
 # ------------------------------------------------------------------------------
@@ -63,10 +68,10 @@ set_output_delay {*}$core_outside -min 0   $descriptor_outputs
 # ------------------------------------------------------------------------------
 
 set post_inputs [get_ports {post_valid post_data[*]}]
-set_input_delay {*}$core_outside -max 590 $post_inputs
+set_input_delay {*}$core_outside -max [core_budget 590] $post_inputs
 set_input_delay {*}$core_outside -min 0   $post_inputs
 
-set_output_delay {*}$core_outside -max 590 [get_ports post_ready]
+set_output_delay {*}$core_outside -max [core_budget 590] [get_ports post_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports post_ready]
 
 # ------------------------------------------------------------------------------
@@ -74,11 +79,11 @@ set_output_delay {*}$core_outside -min 0   [get_ports post_ready]
 # ------------------------------------------------------------------------------
 
 set context_inputs [get_ports {ctx_out_ready ctx_in_valid ctx_in_data[*]}]
-set_input_delay {*}$core_outside -max 650 $context_inputs
+set_input_delay {*}$core_outside -max [core_budget 650] $context_inputs
 set_input_delay {*}$core_outside -min 0   $context_inputs
 
 set context_outputs [get_ports {ctx_out_valid ctx_out_data[*] ctx_in_ready}]
-set_output_delay {*}$core_outside -max 650 $context_outputs
+set_output_delay {*}$core_outside -max [core_budget 650] $context_outputs
 set_output_delay {*}$core_outside -min 0   $context_outputs
 
 # ------------------------------------------------------------------------------
@@ -100,11 +105,11 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay  {*}$core_outside -max 235.2 [get_ports scan_en]
+set_input_delay  {*}$core_outside -max [expr {$core_period / 5.0}] [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0     [get_ports scan_en]
-set_input_delay  {*}$core_outside -max 235.2 $core_scan_in
+set_input_delay  {*}$core_outside -max [expr {$core_period / 5.0}] $core_scan_in
 set_input_delay  {*}$core_outside -min 0     $core_scan_in
-set_output_delay {*}$core_outside -max 235.2 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$core_period / 5.0}] $core_scan_out
 set_output_delay {*}$core_outside -min 0     $core_scan_out
 
 set_input_delay  {*}$apb_outside -max 2000 [get_ports {scan_in[8]}]
@@ -121,7 +126,7 @@ set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[8]}]
 set reset_inputs [get_ports {rst_n apb_rst_n}]
 set_input_delay -clock clk     0 [get_ports rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ------------------------------------------------------------------------------
@@ -131,7 +136,7 @@ set_false_path -hold -from $reset_inputs
 # The clocks are asynchronous. Every crossing is a toggle handshake through
 # two-flop synchronizers with its data held stable, so each direction is
 # bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -6,6 +6,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# Shift runs at 100 MHz. The crossings and resets keep the functional core
+# period, which a speed grade sets in CORE_PERIOD (ps).
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 1176}]
+
 create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
@@ -90,7 +94,7 @@ set_input_delay {*}$apb_outside  -min 0    [get_ports scan_en] -add_delay
 set reset_inputs [get_ports {rst_n apb_rst_n}]
 set_input_delay -clock clk     0 [get_ports rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ------------------------------------------------------------------------------
@@ -100,7 +104,7 @@ set_false_path -hold -from $reset_inputs
 # The clocks are asynchronous. Every crossing is a toggle handshake through
 # two-flop synchronizers with its data held stable, so each direction is
 # bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
