@@ -43,6 +43,7 @@ all: flow
 -include s6/bench.mk
 -include eco/s6_eco/s6_eco.mk
 -include eco/s6_eco/bench.mk
+-include s6_1ghz/s6_1ghz.mk
 
 # ------------------------------------------------------------------------------
 # Stage inputs

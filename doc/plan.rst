@@ -1109,3 +1109,299 @@ The ECO's sign-off configuration proves the database against the synthesized net
 the start database's ports, pins, pin order, outline, clock tree and base layers, and M8 and M9, and has goals of
 0 cells added, removed, resized and moved. The patched bench runs on the patched RTL, and its release 1.3 test must
 fail on the release 1.2 RTL.
+
+13 1 GHz speed grade
+--------------------
+
+``orc_cache_s6_1ghz`` is the six-slot derivative with release 1.3's ``fault`` bit (section 12), laid out from
+synthesis and signed off at a core clock of 1,000 ps in place of 1,176 ps. Its ports, pipeline and latency of 9
+cycles are those of section 3, and it takes one header every two cycles. Every other target is the derivative's:
+setup at SS with 5% OCV and 35 ps of uncertainty, hold at SS and FF with 8 ps, SLVT at most 32% of cells, signals on
+M1 to M7, static IR drop within 2% per rail, and the kit update's ban and wire capacitance. Make builds the grade
+from a copy of release 1.3's patched sources under ``build/orc_cache_s6_1ghz/src/`` (``s6_1ghz/s6_1ghz.mk``), and
+the ``fault`` register is synthesized as ordinary logic rather than wired from spare cells. The constraint files
+take the period from ``CORE_PERIOD``, and each core port budget keeps its share of the period. For the IR check the
+macro powers of section 7.3 are scaled by 1,000/850 and rounded up, to 4.12 mW per 256x128, 2.36 mW per 128x64 and
+0.95 mW per 64x28.
+
+13.1 Stage budgets
+~~~~~~~~~~~~~~~~~~
+
+The budgets are computed as in section 8, with T the core period, and are given in ps in the table below. Port
+budgets are rounded up to the picosecond.
+
+=====================================  ====================================  ========  ========
+Budget                                 Rule                                  1,176     1,000
+=====================================  ====================================  ========  ========
+Stage from a macro output              T - 35 - 252                          889       713
+Stage to a macro input                 T - 35 - 55, less clock-to-output     1,086     910
+Stage from a macro output to a macro   T - 35 - 252 - 55                     834       658
+input
+Header input delay                     410 x T / 1,176                       410       349
+Descriptor output delay                470 x T / 1,176                       470       400
+Read post input and output delay       590 x T / 1,176                       590       502
+Context link input and output delay    650 x T / 1,176                       650       553
+Scan port delays                       20% of T                              235.2     200
+Crossings and reset inputs             T, as a maximum delay                 1,176     1,000
+Port-register skew window              5% of T                               58.8      50
+=====================================  ====================================  ========  ========
+
+Inside the block a port path keeps T less its budget and the 35 ps of uncertainty. That is 616 ps from the header
+pins to R1, 565 ps from R9 to the descriptor pins, 463 ps for the read posts and 412 ps for the context link, in
+place of 731, 671, 551 and 491 ps. No stage of section 3.1 runs from one macro to another. As in section 11.9, the
+kit update is in the grade's views from synthesis on, and the budget of each stage is positive setup slack at SS at
+sign-off without the 10% guard of section 8.
+
+13.2 Derivative at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's signed-off database of run s6-5 (``build/orc_cache_s6/6_final.odb`` with its extracted
+``6_final.spef``) was timed as the final stage times it, in one session with the kit update's Liberty at SS and FF,
+the functional constraints read with propagated clocks, and the extracted wires read for each corner. At
+``CORE_PERIOD`` 1,176 the session gives the figures of that stage's report. Sessions with one corner each give the
+same register figures and port figures that differ by 1.1 ps, because the register that the port budgets count from
+is then chosen at that corner alone. The table below gives the worst setup slack at SS at both periods for each
+stage of the flow's stage report, for all paths and for the port groups, and the worst hold slack at FF, which is
+the same at both periods. Figures are in ps.
+
+==============================  ========  ========  ==========
+Stage or path                   1,176     1,000     Hold, FF
+==============================  ========  ========  ==========
+t R1 header                     426.0     311.0     29.5
+t+1 tag read                    246.6     70.6      52.0
+t+2 R3 tag compare              515.0     339.0     11.5
+t+3 line read, R4               363.5     187.5     11.0
+t+4 R5 range compare            167.2     -8.8      19.3
+t+4 landing, count read         465.4     289.4     29.5
+t+5 R6 landing select           256.6     80.6      10.0
+t+6 R7 64-bit add               186.2     10.2      14.7
+t+6 count loop                  155.6     -20.4     8.2
+t+6 R7 all                      186.2     10.2      7.7
+t+7 R8 assembly                 740.8     564.8     9.1
+t+8 R9 output                   876.7     700.7     7.3
+Register to register            59.2      -116.8    5.0
+Every path                      52.4      -116.8    5.0
+Header inputs                   309.3     194.3     24.2
+Descriptor outputs              498.3     392.3     40.3
+Read post inputs                71.3      -16.7     17.1
+``post_ready``                  271.6     183.6     101.2
+Context link inputs             52.4      -26.6     24.6
+Context link outputs            128.6     49.6      34.5
+APB to core crossings           591.4     415.4     no check
+Core to APB crossings           999.7     823.7     no check
+==============================  ========  ========  ==========
+
+The worst path of the final report at 1,176 ps (+52.4 ps) runs from the context link input ``ctx_out_ready`` to the
+enable of ``u_line_manager.u_out_gate.u_gate_part_2``. Its budget shrinks with the period, and it reads -26.6 ps at
+1,000 ps. The worst register path loses the whole 176 ps, from +59.2 to -116.8 ps, and is then the worst path of the
+block. Hold at FF stays at +5.0 ps, on a scan path in the line manager. On the same database the sign-off command
+read +49.6 ps of setup at 1,176 ps (run s6-5).
+
+The worst path runs from ``u_allocator.packets[0]`` to ``wd_in[47]`` of ``u_line_ram[3]``, which is bit 23 of
+``expected_psn`` in the context word. It belongs to no stage of the lookup but to the allocator's write of the
+merged line words (section 4.1). The register ``packets`` is loaded at the edge that ends the capture cycle, and in
+the next cycle the span ``packets + round_up`` and ``expected_psn = psn + span`` are formed and written. The logic
+is a 24-bit increment followed by a 24-bit add, 16 LVT cells after the flop. The path starts at a register and ends
+at a macro input, with 910 ps less the flop's clock-to-output. Its flop's clock arrives at 340.1 ps at SS, against a
+register mean of 346.7 ps, while the range bank that it writes is clocked at 263.6 ps, 83 ps ahead, which is the
+advance that the read stage of the range banks gains (section 7.4). The same logic feeds the top bits of the span in
+the range words of slots 0 to 4.
+
+On that database at 1,000 ps, 91 endpoints are below zero at SS, with a total of -2,110.8 ps. They fall into the
+classes of the table below, given with their worst paths.
+
+=============================  =========  ========  ==================================================
+Class                          Endpoints  Worst     Worst path
+=============================  =========  ========  ==================================================
+Allocator line write           11         -116.8    ``u_allocator.packets[0]`` to ``u_line_ram[3]``
+                                                    ``wd_in[47]``
+Set-state clock gate enables   48         -61.0     ``u_core_reset_sync.data_out`` to the gate of
+                                                    ``set_state[19]``
+Valid-bit read in t+1          4          -52.3     ``u_lookup.r1_valid`` to
+                                                    ``u_line_manager.way_valid[2]``
+Context link gate enables      4          -26.6     ``ctx_out_ready`` to ``u_out_gate.u_gate_part_2``
+Byte-count loop                20         -20.4     ``u_address.r6_bytes[2]`` to ``u_count_ram[5]``
+                                                    ``wdata_in[31]``
+Post gate enable               1          -16.7     ``post_valid`` to ``u_allocator.u_post_gate.u_gate``
+Range compare                  3          -8.8      ``u_lookup.r4_psn[20]`` to ``match_duplicate``
+=============================  =========  ========  ==================================================
+
+The valid-bit read takes the four valid bits of the set whose tags are read, at the edge that ends t+1. Its register
+is in the line manager and is not in the stage report. ``r1_valid`` selects, through the lookup's tag claim, the set
+of the 64-to-1 read, whose select buffers drive 61 and 48 loads. The three classes of gate enables end at the RVT
+``ICGx1`` cells that the clock gate wrapper instantiates. A gate's clock arrives ahead of its registers by the
+insertion of the branch below it (211.4 to 232.3 ps at SS for the gates above, against the register mean of 346.7
+ps), and its enable needs 86 to 88 ps of setup at SS.
+
+13.3 Closure by stage
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is synthesized for 1,000 ps, since ABC takes the flow's clock period as its delay target, and placement
+repair swaps Vt and sizes cells up to 40 ps above zero at SS. How far Vt assignment alone goes was timed on the same
+database of run s6-5. Each LVT or RVT cell on the worst path to each endpoint below 40 ps at SS was given its SLVT
+twin in the timer, with placement and extracted wires unchanged, in rounds until no endpoint was left below 40 ps.
+Three rounds swapped 575 cells, which took the SLVT cells from 131 to 706, or 2.5% of the 28,567 cells that the SLVT
+check counts, against the limit of 32% (9,141 cells). All endpoints then kept at least 40.8 ps at SS, and hold at FF
+kept 0.3 ps on a scan path into ``set_state[40].set_valid[2]``, a path that hold repair would pad. The table below
+gives the classes after the swap in ps.
+
+=============================  =============  ===========
+Class                          Cells swapped  After swap
+=============================  =============  ===========
+Allocator line write           88             46.9
+Set-state clock gate enables   138            112.6
+Valid-bit read in t+1          44             114.9
+Context link gate enables      6              46.9
+Post gate enable               9              59.6
+Range compare                  121            40.8
+Byte-count loop                34             50.1
+64-bit add                     54             114.6
+Landing select                 0              80.5
+Other endpoints below 40 ps    81
+=============================  =============  ===========
+
+The swap also gave SLVT to the clock gates at the ends of the enable paths. With the clock gates left in RVT, the
+same rounds swapped 510 cells and left the context link's gate enable at -14.6 ps and the post gate's at +25.8 ps,
+while the set-state enables reached +72.1 ps. The flow's repair left all 135 clock gates of run s6-5 in RVT. With
+the context link's four gates, the post buffer's four gates and the set-state gates changed alone, LVT gave the two
+port enables +13.3 and +3.6 ps and SLVT gave them +32.2 and +17.3 ps. The closure of each stage and class is given
+in the table below.
+
+=============================  ==========  ==============================================================
+Stage or class                 1,000 ps    Closure
+=============================  ==========  ==============================================================
+t R1, t+2 R3, t+4 landing      311.0 or    None needed
+and count read, t+7 R8, t+8    more
+R9
+t+1 tag read                   70.6        None needed. The tag group has no offset.
+Valid-bit read in t+1          -52.3       Vt and sizing of the set select
+t+3 line read, R4              187.5       None needed. It pays for the range banks' advance.
+t+4 R5 range compare           -8.8        Vt under the stage guard, then useful skew from the landing
+                                           select and the compare gap (review S6-6)
+t+5 R6 landing select          80.6        Lends time to its neighbours. No port-register pass may move
+                                           an R6 gate (review S6-3).
+t+6 R7 64-bit add              10.2        Vt under the stage guard
+t+6 count loop                 -20.4       Hold buffers at the write data pins only (review S6-1), and Vt
+                                           under the stage guard
+Allocator line write           -116.8      Vt and synthesis for 1,000 ps
+Set-state clock gate enables   -61.0       Vt of the enable logic
+Context link and post gate     -26.6,      SLVT for their eight clock gates, with Vt of the enable logic
+enables                        -16.7
+=============================  ==========  ==============================================================
+
+The worst class, the allocator's line write, closes by Vt. Its 88 swapped cells took it from -116.8 to +46.9 ps, and
+the grade's synthesis maps the increment and the add for 1,000 ps in the first place. The range banks keep their
+advance, because the range compare needs it and the other paths that end at a line bank have time.
+
+The macro clock groups are the derivative's, since they are set at FF for the macros' hold, which does not depend on
+the period. On the database of run s6-5 their clocks arrive as given in the table below, in ps, against a register
+mean of 346.7 ps at SS and 212.4 ps at FF. The count banks stay at the mean of their drivers at FF.
+
+=========  ======================  ========  ========
+Group      Setting                 SS        FF
+=========  ======================  ========  ========
+Tag        Mean at FF              317.1     195.3
+Range      40 ahead of mean at FF  270.6     172.1
+Landing    40 ahead of mean at FF  303.4     182.0
+Count      Mean at FF              348.9     209.7
+=========  ======================  ========  ========
+
+The landing select is the one stage of the lookup with time to spare at 1,000 ps, and it lies between the range
+compare and the t+6 stages. A later clock at R5 moves time to the range compare, and an earlier one at R6 moves it
+to the 64-bit add and the count loop. The flow sets no such offsets. Useful skew is therefore the lever after Vt and
+sizing, and it can give away only what the landing select keeps above the guard.
+
+In run s6-5 the count banks are clocked with the mean of their drivers at FF, as review S6-1 asks. The loop's worst
+paths at 1,000 ps still pass a hold buffer on a net that the loop shares. The paths to bits 31 and 63 of all six
+banks go through ``hold7359`` (``BUFx2``, 30.5 ps at SS) ahead of the ``AND3x1`` and the ``BUFx8`` that drive the
+bit to the six banks. Of the loop's 417 endpoints, 20 are below zero and 78 carry a hold buffer on their worst path.
+Hold repair must pad only the branches at the write data pins, which gives those 30.5 ps back, and the paths to bits
+28 and 60, down to -19.5 ps without a hold buffer, close by Vt.
+
+The port-register pass keeps the port registers within 25 ps of their mean at SS, half of the 50 ps window, and run
+s6-5 signed off at 27.8 ps. In the tree stage of that run the first pass moved
+``u_line_manager.u_out_gate.u_gate_part_3`` 32.2 ps earlier. The second pass, after the scan reorder, moved
+``u_address.u_r6_gate.u_gate_part_1`` 73.7 ps earlier and ``r9_valid`` 25.2 ps earlier. An R6 gate moved earlier
+takes its time from the landing select, whose +80.6 ps at 1,000 ps already include that move, and a context link
+gate moved earlier takes it from an enable that is below zero. The chains must therefore end on flops of ungated
+leaves near the mean, so that the second pass has no functional clock gate to move (review S6-3). The first trial
+keeps the derivative's scan reorder and both passes, and its tree log names each gate that they move.
+
+In run s6-5 the compare gap (x 124.29 to 135.65 um) holds 98 of the 128 context output registers, 69 of the 126
+context input registers, the allocator's 24 ``packets`` flops and 34 of the 62 R5 flops (``match_*``), which spread
+from x 89.8 to 156.0 um. The range compare closes by Vt in the swap above. The first trial keeps the derivative's
+pins and shares the gap as before. If the range compare remains short after the trial's route, the context pins move
+under the range pairs and a region of the gap takes the comparators and R5, as review S6-6 proposes.
+
+13.4 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock at the same activity per cycle, which the workload keeps, because it offers
+headers by cycles. Leakage does not scale, and the macro powers added for the IR check are those of section 13. The
+table below scales the derivative's sign-off figures at TT on the workload (run s6-5, 1,176 ps) to 1,000 ps. The
+macro figures rest on typical-only models, so both columns are estimates.
+
+=================================  ===================  ============================  ==================
+Figure                             Run s6-5, 1,176 ps   Scale                         1,000 ps, estimate
+=================================  ===================  ============================  ==================
+Internal and switching power       65.7 mW              1,176/1,000                   77.2 mW
+Leakage                            2.6 mW               1                             2.6 mW
+Macro power added for IR           50.2 mW              4.12, 2.36 and 0.95 mW per    59.2 mW
+                                                        256x128, 128x64 and 64x28
+Total                              118.5 mW                                           139.0 mW
+Static IR drop, VDD                9.92 mV (1.42%)      1.174                         11.6 mV (1.66%)
+Static IR drop, VSS                9.49 mV (1.36%)      1.174                         11.1 mV (1.59%)
+=================================  ===================  ============================  ==================
+
+The static solver is linear in the load currents at a fixed supply, and the drop of each rail scales with the powers
+that feed it. Each load grows by a factor between 1.0 (leakage) and 1.19 (the 64x28 figure). The worst point of both
+rails lies at count bank 2, whose power in the sign-off run grows from 6.71 to 7.88 mW (1.174). At a factor of 1.19
+for all loads the drop would be 11.8 mV (1.68%). The limit is 2%, or 14.0 mV of the 0.7 V at which sign-off solves,
+and the estimate is also below the 12.6 mV of section 7.3. The grid is the derivative's, and the sign-off IR check
+on the grade's database stands over the estimate.
+
+13.5 RTL
+~~~~~~~~
+
+The grade makes no RTL change. The swap of section 13.3 closes all classes on the derivative's database with 2.5% of
+cells in SLVT, without the gain of the grade's synthesis for 1,000 ps and its placement. The pipeline keeps R1 to
+R9, the latency of 9 cycles and the byte-count update, length compare and forward in one cycle, and the lookup still
+takes one header every two cycles. The flavor of the eight clock gates is changed in the netlist, not in the clock
+gate wrapper. If the allocator's line write stays short after all of this, its span can be registered one cycle
+earlier in the allocator, which delays each ``post_ready`` by a cycle and leaves the lookup unchanged.
+
+13.6 First trial
+~~~~~~~~~~~~~~~~
+
+Each settings file in ``flow/orc_cache_s6_1ghz/`` sources the derivative's file of the same stage. The setup sets
+the period to 1,000 ps and ``CORE_PERIOD`` with it, and synthesis, the constraints and the repair of each stage work
+to that period. Floorplan, pins, grid, scan and routing are the derivative's. The three values that change are
+listed below.
+
+=====================  ==========  ========  ===============================================================
+Setting                Derivative  Grade     Use
+=====================  ==========  ========  ===============================================================
+``setup_margin``       120 ps      40 ps     Placement repairs setup to this far above zero at SS
+``stage_guard``        120 ps      20 ps     Setup uncertainty added at the clock pins that end the range
+                                             compare, the 64-bit add and the count loop, in the repairs of
+                                             the tree, global route and route repair stages
+``port_skew_target``   30 ps       25 ps     Port registers within this of their mean at SS
+=====================  ==========  ========  ===============================================================
+
+The derivative's 120 ps kept the margin of section 8 for the kit update, which the grade's views already hold. What
+is left is the change from estimated to extracted wires. In run s6-5 each guarded stage gained 31.9 to 53.6 ps from
+the global route to the extracted wires (section 11.9), but the route is not timing driven, and in run eco2-2 one
+endpoint of the 64-bit add lost 127.9 ps there (section 10.2). The clock gates of the context link and the read
+posts stay in RVT in this trial. The table below takes the trial's figures at SS in ps as its stages end.
+
+=========================  ===========  ======  ============  =======
+Stage or figure            Placement    Tree    Global route  Final
+=========================  ===========  ======  ============  =======
+t+4 R5 range compare
+t+5 R6 landing select
+t+6 R7 64-bit add
+t+6 count loop
+Worst setup at SS
+Worst hold at FF
+SLVT cells
+=========================  ===========  ======  ============  =======
