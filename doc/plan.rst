@@ -1094,6 +1094,16 @@ rounds (``eco/s6_eco/route.sh``). In run s6e-1 the rounds left 3, 1, 3 and 0 vio
 again. The estimate of rerouted nets is the sixteen routed nets, the tie net and up to twenty kept neighbours, 40
 in all, and it stands as a goal in the sign-off configuration.
 
+The check in the second session also reports six markers on M2 among kept nets only, and it reports them alike on
+the derivative's database. They are a corner spacing between ``_03110_`` and ``_03111_`` at 17.16, 125.69 um, an
+end-of-line keepout on ``_04847_`` at 21.97, 120.09 um, and a spacing with three end-of-line keepouts on
+``scan_enable_leaf_104`` at 29.12, 125.70 um. Each lies within 27 nm of an edge of the checker's tiles, which are
+seven global routing cells of 0.57 um, and in the GDS the gap or corner that it marks is covered by the wire that
+leaves a via there. The markers are gone when the tile grid is moved by half a cell, and with the 13.1, 17 and
+21.3 um tiles of the sign-off routing check, which reports none of them. The sign-off KLayout deck, run on 5 um
+clips of the three places in both GDS files, finds no M2, V2 or M3 error there. They are false reports of the
+second-session check, so the stage counts them and does not route their nets again (run s6e-1, section 3).
+
 12.7 Scan
 ~~~~~~~~~
 

@@ -69,8 +69,23 @@ changed ones in the next round (``eco/s6_eco/route.sh``). The rounds gave::
   route check: box 0.1 90.8 30.5 139.5 um, 3 violations on changed nets, 2 kept nets in them, 6 among kept nets only
   route check: box 0.1 90.8 30.5 139.5 um, 0 violations on changed nets, 0 kept nets in them, 6 among kept nets only
 
-The six violations among kept nets only are those of the derivative's database in the same box, where the
-sign-off check passes them. The stage routed 22 nets in its last round and took 676 s. Sign-off counts 23 nets
+The six violations among kept nets only are reported alike on the derivative's database in the same box. A
+read-only study of both final databases found each within 27 nm of an edge of the checker's 3.99 um tiles, where
+the checker sees a via's M2 enclosure without the wire that continues it, and gone when the tiles move by half a
+cell. Sign-off's routing check (17, 21.3 and 13.1 um tiles) reports none of them, and its KLayout deck run on
+5 um clips of the three places in both GDS files gives no M2, V2 or M3 marker. They are false reports of the
+second-session check, not errors that sign-off lets through (plan, section 12.6), and are listed below.
+
+=====  =======================  =====  ================================  ====================
+Place  Rule (router's name)     Layer  Nets                              Marker at (um)
+=====  =======================  =====  ================================  ====================
+A      Corner Spacing           M2     ``_03110_``, ``_03111_``          17.16, 125.69
+B      Lef58EolKeepOut          M2     ``_04847_``                       21.97, 120.09
+C      Lef58EolKeepOut (x3),    M2     ``scan_enable_leaf_104``          29.12, 125.70
+       Metal Spacing
+=====  =======================  =====  ================================  ====================
+
+The stage routed 22 nets in its last round and took 676 s. Sign-off counts 23 nets
 rerouted (the tie net's wire is gone), against the plan's estimate of 40.
 
 4 Sign-off
