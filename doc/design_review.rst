@@ -624,7 +624,150 @@ below. Bench tests are named as in ``+test=NAME`` of the release 1.3 bench (``ec
        kept. A ``CONTROL`` write during a core reset is not tested for the bit, and a counter wrap, which takes
        2^32 events, is not tested (open)
 
-10 Not adopted
+10 1 GHz speed grade review
+---------------------------
+
+The plan's section 13 was reviewed against the requirements. Its budgets were recomputed, and concrete cases were
+worked through the grade's settings and the flow scripts that they source, through the placement, tree and global
+route reports and logs of the grade's first trial (plan section 13.6), which was in detailed routing at the time,
+and through the derivative's signed-off database of run s6-5 with its extracted parasitics, timed at 1,000 ps in
+separate sessions. No stage was run. The budgets of section 13.1 and the scaled macro powers and IR estimate of
+section 13.4 were recomputed and found correct. On the database of run s6-5 at 1,000 ps no path runs from one macro
+to another, the reset inputs keep 867.4 ps of slack and the APB crossings 415.4 ps. The same crossing is the
+tightest setup path of the scan shift mode in that run's sign-off, and the shift mode's hold paths are those of
+the functional mode. The findings and the tests or runs that cover them are listed in the table below. Figures of
+the first trial are on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G-1
+     - Only placement works to the grade's 40 ps. The tree and global route stages read the frozen tree settings
+       after the placement settings, and these set the setup margin back to 0, although the grade's placement
+       settings say that the 40 ps covers the change to extracted wires. The first trial's placement itself stopped
+       at +24.0 ps (RSZ-0062). At its global route the 20 worst endpoints lie between +0.8 and +19.3 ps, and
+       none of them is guarded: ``u_line_manager.set_state[36].set_order[2]`` (+0.8 ps),
+       ``u_apb_regs.event_counter[4].count[31]`` (+1.4 ps), the enable of
+       ``u_line_manager.u_in_gate.u_gate_part_1`` (+4.9 ps) and ``u_address.r6_count[19]`` (+14.6 ps), of which
+       only the last is in the stage report. The route is not timing driven, and in run eco2-2 one endpoint lost
+       127.9 ps to extraction.
+     - high
+     - The grade's tree settings set a setup margin of 20 ps, the guard's value, for every endpoint in the repairs
+       of the tree and global route stages. The stage report gains lines for the clock gate enables, the
+       valid-bit read (``u_line_manager.way_valid``), the LRU order, the event counters and the allocator's line
+       write (G-6).
+     - Global route and final stage reports of the grade, route repair report, sign-off ``slack``
+     - open
+   * - G-2
+     - The route repair's Vt step swaps only LVT cells to SLVT, so an RVT cell on a failing path stays. Such cells
+       are the RVT ``ICGx1`` clock gates, the RVT hold buffers, and on the landing select's worst path at the first
+       trial's global route the RVT flop ``u_lookup.match_slot[0]`` (``SDFHx4``, 103.3 ps to ``QN``) and the RVT
+       repair buffers ``wire7455`` and ``wire11062``. The step was run as the flow runs it, with the grade's 20 ps
+       guard, on the database of run s6-5 at 1,000 ps. Its first pass swapped 281 cells, 4 of them flops, and
+       took setup from -116.8 to -14.6 ps with hold at FF unchanged at +5.0 ps. Its second pass found no cell, and
+       the context link's gate enables stay at -14.6 ps (``u_line_manager.u_out_gate.u_gate_part_2``) and -10.4
+       ps (``u_out_gate.u_gate``), so the stage falls back to a repair that routes the changed nets again. Plan
+       section 13.3 closes these enables with SLVT clock gates, which no stage applies, and section 13.6 keeps
+       them RVT.
+     - high
+     - The Vt step also takes RVT cells to SLVT, with the same hold guard of 15 ps. The flavor of the context link
+       and post gates is set in the tree stage before the tree is built (G-3).
+     - Route repair report (cells to SLVT, and whether a routed repair ran), final stage report, sign-off
+       ``slack``
+     - open
+   * - G-3
+     - SLVT for the eight clock gates of the context link and the read post, made after the tree as in the timer
+       of plan section 13.3, clocks their registers earlier. On the database of run s6-5,
+       ``u_line_manager.out_data[35]`` moves from 27.8 to 43.2 ps before the mean of all ``clk`` registers at SS,
+       against a window of 50 ps, and from 19.0 to 24.2 ps at FF. Hold from ``u_line_manager.out_data[32]`` to the
+       ``SI`` pin of ``u_address.r6_byte_offset[27]`` falls to +7.9 ps at FF.
+     - medium
+     - The flavor is set before the tree is built, so that balancing and the port-register pass see the SLVT
+       delay. No stage changes a clock gate after the tree.
+     - Tree-stage clock report, sign-off ``clocks`` (port skew at SS, TT and FF) and ``slack`` (hold)
+     - open
+   * - G-4
+     - The port-register pass and the tree report measure each port register against the mean of the port
+       registers, but sign-off measures it against the mean of all ``clk`` registers, from which the port
+       budgets also count. On the database of run s6-5 the two means are 340.6 and 346.7 ps at SS. In the first
+       trial's tree they are 388.2 and 383.9 ps, and ``u_address.r9_data[121]`` to ``[125]`` sit up to 37.3 ps
+       late against the port-register mean with no tap below ``u_address.u_r9_gate.u_gate``. Against sign-off's
+       reference that is 41.6 ps, 8.4 ps inside the 50 ps window before routing. Plan section 13.3 takes the 25
+       ps target as half of the window.
+     - medium
+     - The pass and its report count from the mean of all registers (``mean_clock_arrival``), and a gate clone
+       whose port registers spread over more than twice the target is split, so that its late registers get a
+       tap.
+     - Tree-stage clock report after the last pass, sign-off ``clocks`` (port skew items)
+     - open
+   * - G-5
+     - After the leaf reorder of the first trial, six ``clk`` chains end on pipeline or set-state registers
+       (``u_lookup.r3_qpn[12]``, ``u_lookup.r4_psn[23]``, ``u_lookup.match_slot[0]``,
+       ``u_address.r6_byte_offset[8]``, ``u_address.r6_count[12]`` and
+       ``u_line_manager.set_state[0].set_valid[1]``). Each then drives ``scan_out`` in functional mode and joins
+       the port registers, and ``match_slot[0]`` starts the landing select's worst path. The second pass moved
+       ``u_line_manager.set_state[0].u_gate.u_gate`` 21.9 ps earlier. Its class of set-state gate enables read
+       down to -61.0 ps on run s6-5 at 1,000 ps, and ``set_state[0].set_order[2]`` below it reads +7.8 ps at the
+       trial's global route. Plan section 13.3 expects moves of R6 and context link gates only, and the tree
+       report's port lines are written before this pass.
+     - medium
+     - The grade keeps the R3 to R6 and set-state registers off the chain ends through the scan settings'
+       chain-end exclusion, or takes the rule of review S6-3. The tree stage writes its port lines after the last
+       pass.
+     - Tree-stage log of moved gates and scan chain report, sign-off ``clocks`` and ``slack``
+     - open
+   * - G-6
+     - Plan section 13.3 keeps the range banks' advance because "the other paths that end at a line bank have
+       time". The allocator's line write ends at a line bank and is the worst class on run s6-5 at 1,000 ps
+       (-116.8 ps, ``u_allocator.packets[0]`` to ``wd_in[47]`` of ``u_line_ram[3]``), with the bank clocked 76.5
+       ps before the launching flop at SS. The advance is set at FF and grows at SS, from 63.1 ps ahead of the
+       driving registers in the tree of run s6-5 to 72.8 ps in the first trial's. At the trial's global route
+       ``wd_in[47]`` and ``wd_in[46]`` read +1.4 and +9.8 ps, and neither is guarded or in the stage report.
+     - medium
+     - The line write becomes a guarded stage with its own line in the stage report (``wd_in``, mask and write
+       enable of the line banks). If it stays short after the route, the span is registered a cycle earlier as
+       section 13.5 proposes, with the change of G-8.
+     - Global route and final stage reports with the line-write line, sign-off ``slack``
+     - open
+   * - G-7
+     - Plan section 13.3 names the landing select as the stage with time to spare (+80.6 ps on run s6-5 at 1,000
+       ps) and as the source of useful skew for the range compare. In the first trial it is the worst stage after
+       the tree (+1.4 ps, ``u_lookup.match_slot[0]`` to ``u_address.r6_length[31]``) and reads +14.6 ps at global
+       route, unguarded. After the tree R5's ``match_slot[0]`` is clocked at 416.7 ps and R6 at 357.9 ps at SS, so
+       the stage already lends 58.8 ps, and its starting flop (RVT ``SDFHx4``) takes 111.0 ps to ``QN``.
+     - medium
+     - The landing select becomes a guarded stage, and no pass clocks R6 earlier than R5. The range compare closes
+       by Vt without useful skew.
+     - Tree, global route and final stage reports (t+5 R6 landing select), sign-off ``slack``
+     - open
+   * - G-8
+     - The fallback of plan section 13.5 registers the span a cycle earlier and delays ``post_ready`` by a cycle.
+       The grade runs release 1.3's bench unchanged, and its reference model takes a post exactly 6 edges after
+       it is offered (``POST_TAKEN``), which the ``hold_timing`` test checks. The fallback would fail that test, and
+       it is an RTL change, which section 13.5 says the grade does not make.
+     - low
+     - Section 13.5 names the model and bench change (7 edges) and the patch to the grade's sources, and the
+       fallback is reviewed before it is taken.
+     - Sign-off ``bench`` on the patched copy (run ``+test=forward,hold_timing``)
+     - open
+   * - G-9
+     - The grade's own bench and latency targets run the core at the bench's default period of 1.176 ns, so the
+       own check of the 9-cycle latency never runs at 1 GHz against the 10 ns APB clock. Only sign-off's bench runs
+       at 1.0 ns, from the period in the grade's design file. The reset margin of plan section 5.2 (two ``clk``
+       cycles, failing below about 27.6 ns) is not restated for 1,000 ps, where the bound is 28.0 ns.
+     - low
+     - The grade's bench and latency targets run at 1.0 ns, and section 13 restates the reset margin.
+     - ``make s6-1ghz-latency``, ``make s6-1ghz-bench`` (``short_reset``), sign-off ``bench``
+     - open
+
+11 Not adopted
 --------------
 
 A clock insertion limit for the context-link outputs, derived from the 650 ps output budget, was not adopted.
