@@ -1377,8 +1377,9 @@ The grade makes no RTL change. The swap of section 13.3 closes all classes on th
 cells in SLVT, without the gain of the grade's synthesis for 1,000 ps and its placement. The pipeline keeps R1 to
 R9, the latency of 9 cycles and the byte-count update, length compare and forward in one cycle, and the lookup still
 takes one header every two cycles. The flavor of the eight clock gates is changed in the netlist, not in the clock
-gate wrapper. If the allocator's line write stays short after all of this, its span can be registered one cycle
-earlier in the allocator, which delays each ``post_ready`` by a cycle and leaves the lookup unchanged.
+gate wrapper. A span registered one cycle earlier in the allocator would delay each ``post_ready`` by a cycle, which
+the locked bench rejects, since its model takes a post exactly 6 edges after it is offered (``hold_timing``). The
+allocator's line write therefore has to close in the layout (review G-8).
 
 13.6 First trial
 ~~~~~~~~~~~~~~~~
