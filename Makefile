@@ -264,7 +264,8 @@ signoff-frozen: $(BUILD)/6_final.gds
 	exit $$status
 
 # The six-slot derivative (s6/s6.mk), then its metal-only ECO
-# (eco/s6_eco/s6_eco.mk), run beside the rest from the start. The
+# (eco/s6_eco/s6_eco.mk) and the 1 GHz grade (s6_1ghz/s6_1ghz.mk), run
+# beside the rest from the start. The
 # frozen block, then the kit update's ECO on its final database (eco/eco.mk),
 # each signed off against its own configuration. Once the frozen GDS is
 # written, its own checks and sign-off run beside the ECO's stages, which
@@ -273,7 +274,8 @@ signoff-frozen: $(BUILD)/6_final.gds
 # either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
 signoff:
 	@status=0; \
-	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; exit $$d; } & derivative=$$!; \
+	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; \
+	  $(MAKE) --no-print-directory signoff-s6-1ghz || d=1; exit $$d; } & derivative=$$!; \
 	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds; then \
 	  $(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
 	  $(MAKE) --no-print-directory eco || status=1; \
@@ -290,7 +292,7 @@ signoff:
 # a folder of its own. Each needs the record of its configuration's last
 # signoff run --record (make signoff), and reads the built databases as they
 # are: it builds nothing.
-release: release-frozen release-eco release-eco2 release-s6 release-s6e
+release: release-frozen release-eco release-eco2 release-s6 release-s6e release-s6-1ghz
 
 release-frozen:
 	$(SIGNOFF) run signoff/$(BLOCK).toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release

@@ -41,7 +41,7 @@ VIEW_FILES = $(VIEW_DIR)/$(BLOCK).gds $(VIEW_DIR)/$(BLOCK).lef $(VIEW_DIR)/$(BLO
 # Targets
 # ------------------------------------------------------------------------------
 
-# Hand-off of a signed-off build: the views of the five databases, then the
+# Hand-off of a signed-off build: the views of the six databases, then the
 # accuracy of their Liberty models, in one command. It builds no
 # database and stops at the first failure.
 .PHONY: handoff
@@ -52,6 +52,7 @@ handoff:
 	@$(MAKE) --no-print-directory model-accuracy-eco2
 	@$(MAKE) --no-print-directory model-accuracy-s6
 	@$(MAKE) --no-print-directory model-accuracy-s6e
+	@$(MAKE) --no-print-directory model-accuracy-s6-1ghz
 
 # The frozen block first, so that two sessions never build its database at once
 views:
@@ -60,6 +61,7 @@ views:
 	@$(MAKE) --no-print-directory views-eco2
 	@$(MAKE) --no-print-directory views-s6
 	@$(MAKE) --no-print-directory views-s6e
+	@$(MAKE) --no-print-directory views-s6-1ghz
 
 views-frozen:
 	@$(MAKE) --no-print-directory view-files VIEW_DB=$(BUILD)/6_final.odb VIEW_RULES=$(KIT_RULES)
