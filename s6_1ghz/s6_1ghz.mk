@@ -70,6 +70,7 @@ s6-1ghz-fresh: kit-fresh
 # ------------------------------------------------------------------------------
 
 S6G_BENCH_DIR     := $(S6G_BUILD)/bench
+S6G_BENCH_PERIOD  := 1.0
 S6G_BENCH_BINARY  := $(S6G_BENCH_DIR)/obj/V$(BENCH_TOP)
 S6G_BENCH_SOURCES  = $(addprefix $(S6G_SRC)/,$(filter-out tb/orc_cache_ref.sv tb/orc_cache_tb.sv,$(BENCH_SOURCES)) \
                      tb/orc_cache_ref.sv tb/orc_cache_tb.sv)
@@ -77,14 +78,14 @@ S6G_BENCH_SOURCES  = $(addprefix $(S6G_SRC)/,$(filter-out tb/orc_cache_ref.sv tb
 .PHONY: s6-1ghz-bench s6-1ghz-latency s6-1ghz-xcheck s6-1ghz-banned s6-1ghz-own-checks signoff-s6-1ghz \
         release-s6-1ghz views-s6-1ghz model-accuracy-s6-1ghz s6-1ghz-lint ci-s6-1ghz
 
-# Release 1.3's bench, unchanged, on the grade's RTL
+# Release 1.3's bench, unchanged, on the grade's RTL with the core at 1 GHz
 $(S6G_BENCH_BINARY): $(S6G_SRC)/patched
 	@mkdir -p $(S6G_BENCH_DIR)/logs
 	verilator $(BENCH_FLAGS:$(BENCH_DIR)/obj=$(S6G_BENCH_DIR)/obj) $(S6G_BENCH_SOURCES) -v $(BENCH_CELLS) \
 	  > $(S6G_BENCH_DIR)/logs/build.log 2>&1 || { tail -n 40 $(S6G_BENCH_DIR)/logs/build.log; exit 1; }
 
 s6-1ghz-bench: $(S6G_BENCH_BINARY)
-	@tb/run_bench.sh $< $(S6G_BENCH_DIR)/logs $(BENCH_PERIOD) $(S6G_SRC)/tb/runs.txt
+	@tb/run_bench.sh $< $(S6G_BENCH_DIR)/logs $(S6G_BENCH_PERIOD) $(S6G_SRC)/tb/runs.txt
 
 S6G_LATENCY_LOGS := $(S6G_BENCH_DIR)/logs/latency
 
@@ -92,7 +93,7 @@ s6-1ghz-latency: $(S6G_BENCH_BINARY)
 	@for test in $(LATENCY_RUNS); do \
 	  args="+test=$$test +latency=$(LATENCY_CYCLES)"; \
 	  log="$(S6G_LATENCY_LOGS)/test=$$test,latency=$(LATENCY_CYCLES).log"; \
-	  tb/run_bench.sh $< $(S6G_LATENCY_LOGS) $(BENCH_PERIOD) "$$args" || exit 1; \
+	  tb/run_bench.sh $< $(S6G_LATENCY_LOGS) $(S6G_BENCH_PERIOD) "$$args" || exit 1; \
 	  grep "^latency: " "$$log"; \
 	  grep -q "^latency: [1-9][0-9]* descriptors, $(LATENCY_CYCLES) to $(LATENCY_CYCLES) cycles" "$$log" || \
 	    { echo "s6g latency: no measurement in $$log"; exit 1; }; \
