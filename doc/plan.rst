@@ -1381,6 +1381,11 @@ gate wrapper. A span registered one cycle earlier in the allocator would delay e
 the locked bench rejects, since its model takes a post exactly 6 edges after it is offered (``hold_timing``). The
 allocator's line write therefore has to close in the layout (review G-8).
 
+The reset argument of section 5.2 holds at 1,000 ps with its margin of two ``clk`` cycles, now 2.0 ns: a reset
+pulse shorter than about 28.0 ns (30 ns less two core cycles, against 27.6 ns at 1.176 ns) can release the core half
+while an old request toggle is still set (review G-9). The grade's own bench and latency targets run the core at
+1.0 ns (``S6G_BENCH_PERIOD``), as sign-off's bench does from the grade's design file.
+
 13.6 First trial
 ~~~~~~~~~~~~~~~~
 
@@ -1408,11 +1413,39 @@ posts stay in RVT in this trial. The table below takes the trial's figures at SS
 =========================  ===========  ======  ============  =======
 Stage or figure            Placement    Tree    Global route  Final
 =========================  ===========  ======  ============  =======
-t+4 R5 range compare
-t+5 R6 landing select
-t+6 R7 64-bit add
-t+6 count loop
-Worst setup at SS
-Worst hold at FF
-SLVT cells
+t+4 R5 range compare       +24.0        --      +27.1         --
+t+5 R6 landing select      +46.9        +1.4    +14.6         --
+t+6 R7 64-bit add          +49.0        --      +22.3         --
+t+6 count loop             +43.6        --      +24.0         --
+Worst setup at SS          +24.0        +1.4    +0.8          --
+Worst hold at FF           --           +10.0   +10.0         --
+Worst hold at SS           --           +13.1   +13.8         --
+SLVT cells                 324 (1.4%)   --      --            --
+Placed cells               23,650       28,453  29,302        --
 =========================  ===========  ======  ============  =======
+
+Placement stopped short of its 40 ps (RSZ-0062). The tree added 3,047 hold buffers. The global route had no
+overflow, at 15.52% of the tracks. A dash is a figure that was not read from the stage's reports before they were
+lost: the trial's detailed route was in its last iterations (9,333, 1,010, 624, 49, 2 and 2 violations after
+iterations 1 to 6) when the machine it ran on was replaced, with its build folder, so the trial has no routed
+database and no final figures. Its reports and logs were read for the design review's section on the 1 GHz speed
+grade before then.
+
+13.7 Second trial
+~~~~~~~~~~~~~~~~~
+
+The second trial starts again from synthesis with four changes to the grade's settings, each from a finding of the
+design review's section on the 1 GHz speed grade:
+
+- ``setup_margin`` of 20 ps in the tree and global route stages (``cts.tcl``), where the frozen settings gave 0 and
+  the first trial's 20 worst endpoints at global route, none of them guarded, lay between +0.8 and +19.3 ps (G-1).
+  With the guard the guarded stages repair to 40 ps there.
+- The allocator's line write (``wd_in`` and ``we_in`` of the line banks) becomes a stage of the report and a
+  guarded stage (G-6), and so does the t+5 landing select (G-7).
+- The stage report gains the clock gate enables, the valid bits, the LRU order and the event counters (G-1).
+- R3 to R6, the match registers and the set-state registers stay off the scan chain ends (``scan.tcl``), so that
+  no chain end puts them among the port registers and the tree's second port pass does not move their clock gates
+  (G-5).
+
+The clock gates stay RVT (G-2, G-3), and the port-register pass keeps counting from the port registers' mean
+(G-4), since both changes would be changes to the frozen flow's scripts, which the five released levels share.
