@@ -75,7 +75,7 @@ S6G_BENCH_BINARY  := $(S6G_BENCH_DIR)/obj/V$(BENCH_TOP)
 S6G_BENCH_SOURCES  = $(addprefix $(S6G_SRC)/,$(filter-out tb/orc_cache_ref.sv tb/orc_cache_tb.sv,$(BENCH_SOURCES)) \
                      tb/orc_cache_ref.sv tb/orc_cache_tb.sv)
 
-.PHONY: s6-1ghz-bench s6-1ghz-latency s6-1ghz-xcheck s6-1ghz-banned s6-1ghz-own-checks signoff-s6-1ghz \
+.PHONY: s6-1ghz-bench s6-1ghz-latency s6-1ghz-fault-bracket s6-1ghz-xcheck s6-1ghz-banned s6-1ghz-own-checks signoff-s6-1ghz \
         release-s6-1ghz views-s6-1ghz model-accuracy-s6-1ghz s6-1ghz-lint ci-s6-1ghz
 
 # Release 1.3's bench, unchanged, on the grade's RTL with the core at 1 GHz
@@ -99,6 +99,26 @@ s6-1ghz-latency: $(S6G_BENCH_BINARY)
 	    { echo "s6g latency: no measurement in $$log"; exit 1; }; \
 	done
 
+# The locked bench's test registers,status_fault schedules one CONTROL clear a
+# trial, each a whole number of both clock periods after the one before. At
+# 1.000 ns that common interval is one apb_clk cycle, shorter than a trial, so
+# the bench stops on its own schedule ("bench fault: apb_clk edge ... already
+# passed"), not on the design. The same test runs here at core periods just
+# below and above 1 GHz, whose common intervals are 49 and 51 apb_clk cycles,
+# so that the clear and descriptor sweep still runs on the grade's RTL. With
+# S6G_FAULT_PERIODS=1.0 the check fails as sign-off's bench does.
+S6G_FAULT_PERIODS ?= 0.98 1.02
+S6G_FAULT_TEST    := +test=registers,status_fault
+
+s6-1ghz-fault-bracket: $(S6G_BENCH_BINARY)
+	@for period in $(S6G_FAULT_PERIODS); do \
+	  echo "core period $$period ns"; \
+	  tb/run_bench.sh $< $(S6G_BENCH_DIR)/logs/fault_$$period $$period "$(S6G_FAULT_TEST)" || exit 1; \
+	  grep -q "^step at cycle [0-9]*: the clear falls [0-9]* cycles after its write begins" \
+	    "$(S6G_BENCH_DIR)/logs/fault_$$period/test=registers,status_fault.log" || \
+	    { echo "s6g fault bracket: the clear sweep did not run at $$period ns"; exit 1; }; \
+	done
+
 s6-1ghz-xcheck: $(S6G_SRC)/patched
 	@$(MAKE) --no-print-directory xcheck RTL_DIR=$(S6G_SRC)/rtl XCHECK_DIR=$(S6G_BUILD)/xcheck
 
@@ -114,7 +134,7 @@ s6-1ghz-banned: s6-1ghz-fresh
 # not stop the target
 S6G_OWN_CHECKS = s6-1ghz-final-floorplan:s6g_floorplan s6-1ghz-final-slvt-share:s6g_slvt_share \
                  s6-1ghz-scan-shift:s6g_scan_shift s6-1ghz-banned:s6g_banned s6-1ghz-xcheck:s6g_xcheck \
-                 s6-1ghz-latency:s6g_latency
+                 s6-1ghz-latency:s6g_latency s6-1ghz-fault-bracket:s6g_fault_bracket
 
 s6-1ghz-own-checks: s6-1ghz-fresh
 	@status=0; \
