@@ -766,6 +766,25 @@ the first trial are on estimated wires.
      - The grade's bench and latency targets run at 1.0 ns, and section 13 restates the reset margin.
      - ``make s6-1ghz-latency``, ``make s6-1ghz-bench`` (``short_reset``), sign-off ``bench``
      - open
+   * - G-10
+     - The locked bench was run at core periods near 1,000 ps (the grade's bench binary, ``tb/runs.txt``, periods
+       0.98, 0.99, 1.0, 1.01, 1.02, 1.1 and 1.176 ns). At 1.0 ns only ``registers,status_fault`` fails, on the
+       bench's own schedule: its CONTROL clear sweep spaces trials by the shortest interval holding whole numbers
+       of both clock periods, one ``apb_clk`` cycle at 1.0 ns (147 at 1.176 ns), shorter than a trial ("bench
+       fault: apb_clk edge 889 already passed, now 914"). Sign-off's bench, coverage and mutant checks all run
+       that test, so none of the three can pass for the grade while the bench is locked. At the other periods
+       other runs fail: ``core_reset,apb_reset`` at 0.98 ns and ``short_reset`` at 0.99 and 1.02 ns with the
+       descriptors' slots 0 and 1 swapped against the model after a core reset, ``release,refill_hold`` at 0.98 ns
+       and ``random,seed=2,resets`` at 1.01 ns with a scenario not reached, and ``registers,status_fault`` at
+       1.1 ns as at 1.0 ns. All pass at 1.176 ns. Whether the slot swaps come from the design or from the model's
+       prediction of a post at the reset's edge was not traced.
+     - high
+     - Pending rows for the grade's bench, coverage and mutants with the cause; own check
+       ``s6-1ghz-fault-bracket`` runs ``registers,status_fault`` at 0.98 and 1.02 ns, where its clear sweep runs
+       (pass). The slot swaps after a core reset need a trace of the first failing descriptor in the design and
+       the model.
+     - Sign-off ``bench`` of the grade, ``make s6-1ghz-fault-bracket``, ``tb/run_bench.sh`` at the periods named
+     - open
 
 11 Not adopted
 --------------
