@@ -53,7 +53,15 @@ proc scan_order::trace {chain} {
 }
 
 # The input pin on the last flop's output that leads, through buffers, to the
-# chain's scan output port
+# chain's scan output port. With tail_stops_at_shared set in the block's scan
+# settings, the walk goes back only through buffers that serve the port alone:
+# a buffer whose input net also has other loads (a repair buffer on the flop's
+# functional output) stays with the flop, and the pin is that of the buffer
+# after it. Moving the shared buffer's input hands the functional loads of the
+# old last flop to the new one, which the 1 GHz grade's second trial did to
+# u_line_manager.early_set[5] (sign-off equiv). The released levels keep the
+# walk they were built with: sign-off proved each of their final netlists
+# equal to its synthesis, so the walk never moved a shared buffer there.
 proc scan_order::tail_pin {chain} {
     set net [[[ord::get_db_block] findBTerm "$scan_order::scan_out_port\[$chain\]"] getNet]
     set pin ""
@@ -61,6 +69,8 @@ proc scan_order::tail_pin {chain} {
         set driver ""
         foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
         if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        if {[info exists scan_order::tail_stops_at_shared] && $scan_order::tail_stops_at_shared && $pin ne "" &&
+            ([llength [$net getITerms]] != 2 || [llength [$net getBTerms]])} break
         set pin [[$driver getInst] findITerm A]
         set net [$pin getNet]
     }

@@ -12,3 +12,7 @@ source flow/orc_cache_s6/scan.tcl
 # chain ends.
 lappend chain_end_excluded u_lookup.r3_* u_lookup.r4_* u_lookup.r5_* u_lookup.match_* \
     u_address.r6_* u_line_manager.set_state*
+
+# The chain's tail is moved from the port buffer that serves scan_out alone,
+# never from a repair buffer that the old last flop's logic shares
+set tail_stops_at_shared 1
