@@ -785,6 +785,20 @@ the first trial are on estimated wires.
        the model.
      - Sign-off ``bench`` of the grade, ``make s6-1ghz-fault-bracket``, ``tb/run_bench.sh`` at the periods named
      - open
+   * - G-11
+     - Found by sign-off's ``equiv`` on the second trial's final database: 24 registers
+       (``u_line_manager.set_live_read[0]`` to ``[23]``) and one line-bank input
+       (``u_line_ram[3]``, ``wd_in[109]``) differ from the synthesised netlist. The tree database is the first to
+       differ; the scan database is equal. The scan reorder after the tree moved a chain's tail from the old last
+       flop to the new one by the input pin of the first buffer on the way to ``scan_out``, and that buffer, a
+       repair buffer, also drove logic: ``u_line_manager.early_set[5]``'s loads went to
+       ``u_allocator.range_hold[8]``, the new end of chain 2, which the chain-end rule of G-5 had put there.
+     - high
+     - The walk to the tail pin stops at a buffer whose input net has other loads
+       (``tail_stops_at_shared`` in the grade's scan settings). The released levels keep their walk; sign-off's
+       ``equiv`` passed on each of their final databases.
+     - Sign-off ``equiv`` on the grade's tree database (``signoff run --only equiv``, pass) and final database
+     - fixed
 
 11 Not adopted
 --------------

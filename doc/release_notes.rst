@@ -50,6 +50,9 @@ s6-5          041200e                    ``make signoff-s6`` in the working tree
 signoff-10    9896a50                    ``make signoff`` of a clean clone                Four levels again
 s6e-1         2905c2b                    ECO stages and ``make signoff-s6e`` in the       Release 1.3
                                          working tree, on run s6-5's database
+signoff-11    1722bdb                    ``make signoff`` of a clean clone on a replaced  Five levels again
+                                         machine, then ``make release`` and
+                                         ``make handoff``
 ============  =========================  ===============================================  ===========================
 
 A level is signed off only when the ``signoff`` command gives ``SIGNOFF PASS`` for it. The verdicts of the runs
@@ -69,11 +72,16 @@ orc_cache_eco      signoff-10   PASS, 28 passed           PASS, 29 passed
 orc_cache_eco2     signoff-10   PASS, 28 passed           PASS, 29 passed
 orc_cache_s6       signoff-10   PASS, 27 passed           PASS, 28 passed
 orc_cache_s6_eco   s6e-1        PASS, 29 passed           PASS, 30 passed
+orc_cache          signoff-11   PASS, 28 passed           PASS, 29 passed
+orc_cache_eco      signoff-11   PASS, 29 passed           PASS, 30 passed
+orc_cache_eco2     signoff-11   PASS, 29 passed           PASS, 30 passed
+orc_cache_s6       signoff-11   PASS, 28 passed           PASS, 29 passed
+orc_cache_s6_eco   signoff-11   PASS, 29 passed           PASS, 30 passed
 =================  ===========  ========================  ===========================
 
 In run eco2-3 the first verdict is that of ``signoff run`` with the strengthened bench, which left the record
 unchanged. In run signoff-10 ``lock`` was not applicable, because a clone's folder has no locked limits beside it,
-so each level passed one check fewer than in the working tree, where ``lock`` passes. The checks reported as not
+so each level passed one check fewer than in the working tree, where ``lock`` passes. In run signoff-11 the locked files stood beside the clone, and ``lock`` passed at every level. The checks reported as not
 applicable in the other runs are ``frozen`` (frozen block and derivative only), ``antenna``, ``rebuilt``,
 ``levels``, ``faults`` and, within a build, ``record``.
 
@@ -416,10 +424,10 @@ comparators and R5 sit outside the compare gap (design review, S6-3, S6-5 and S6
 8.4 Release 1.3
 ~~~~~~~~~~~~~~~
 
-One ``make signoff`` from a clean clone that builds and signs off all five levels, with the four released databases
-byte for byte those of run signoff-10, followed by ``make release`` and ``make handoff``, has not been run. ``make
-signoff``, ``make release`` and ``make handoff`` take the fifth level. Run s6e-1 built release 1.3 in the working
-tree on the derivative's database of run s6-5, which run signoff-10 rebuilt byte for byte.
+Run signoff-11, one ``make signoff`` of a clean clone of commit ``1722bdb`` with an empty build folder, built and
+signed off all five levels with every own check passing, the four earlier levels' databases byte for byte those of
+run signoff-10 and release 1.3's connect, guides, route and final databases those of run s6e-1, with the same route
+rounds; ``make release`` and ``make handoff`` followed on its build (``runs/signoff_11.rst``). The item is closed.
 
 The detailed router keeps minimum spacing to the held wires but not M2 and M3 corner spacing, and its check in the
 same session does not see it. The stage therefore checks each round in a second session and routes the kept

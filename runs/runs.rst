@@ -421,4 +421,6 @@ s6_1.rst               Derivative placement: line manager trials, density cap, p
 s6_2.rst               Derivative layout to sign-off: tree, route, route repair, sign-off and views
 s6e_1.rst              Release 1.3: spare wiring, held-wire route in checked rounds, sign-off against release 1.2
 signoff_10.rst         All four levels from a clean clone by one make signoff, byte for byte; own checks build nothing
+signoff_11.rst         All five levels from a clean clone by one make signoff, byte for byte; release bars and hand-off
+s6g_1.rst              1 GHz grade: first trial lost with its machine, second trial, scan tail fault found by equiv, rerun
 =====================  ==========================================================
