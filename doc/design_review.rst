@@ -664,7 +664,7 @@ the first trial are on estimated wires.
        valid-bit read (``u_line_manager.way_valid``), the LRU order, the event counters and the allocator's line
        write (G-6).
      - Global route and final stage reports of the grade, route repair report, sign-off ``slack``
-     - open
+     - fixed: the tree and global route stages repair to 20 ps; run s6g-3 ends at +23.1 ps on register paths in the flow and +16.0 ps in sign-off
    * - G-2
      - The route repair's Vt step swaps only LVT cells to SLVT, so an RVT cell on a failing path stays. Such cells
        are the RVT ``ICGx1`` clock gates, the RVT hold buffers, and on the landing select's worst path at the first
@@ -681,7 +681,7 @@ the first trial are on estimated wires.
        and post gates is set in the tree stage before the tree is built (G-3).
      - Route repair report (cells to SLVT, and whether a routed repair ran), final stage report, sign-off
        ``slack``
-     - open
+     - open: the Vt step is unchanged; run s6g-3's route repair needed no swap to SLVT and no routed repair
    * - G-3
      - SLVT for the eight clock gates of the context link and the read post, made after the tree as in the timer
        of plan section 13.3, clocks their registers earlier. On the database of run s6-5,
@@ -692,7 +692,7 @@ the first trial are on estimated wires.
      - The flavor is set before the tree is built, so that balancing and the port-register pass see the SLVT
        delay. No stage changes a clock gate after the tree.
      - Tree-stage clock report, sign-off ``clocks`` (port skew at SS, TT and FF) and ``slack`` (hold)
-     - open
+     - open: the clock gates stay RVT; the post gate's enable is the worst setup endpoint in sign-off (+16.0 ps)
    * - G-4
      - The port-register pass and the tree report measure each port register against the mean of the port
        registers, but sign-off measures it against the mean of all ``clk`` registers, from which the port
@@ -706,7 +706,7 @@ the first trial are on estimated wires.
        whose port registers spread over more than twice the target is split, so that its late registers get a
        tap.
      - Tree-stage clock report after the last pass, sign-off ``clocks`` (port skew items)
-     - open
+     - open: the pass still counts from the port registers' mean; sign-off's port skew is 35.0 ps at SS in the 50 ps window (run s6g-3)
    * - G-5
      - After the leaf reorder of the first trial, six ``clk`` chains end on pipeline or set-state registers
        (``u_lookup.r3_qpn[12]``, ``u_lookup.r4_psn[23]``, ``u_lookup.match_slot[0]``,
@@ -722,7 +722,7 @@ the first trial are on estimated wires.
        chain-end exclusion, or takes the rule of review S6-3. The tree stage writes its port lines after the last
        pass.
      - Tree-stage log of moved gates and scan chain report, sign-off ``clocks`` and ``slack``
-     - open
+     - fixed: no chain of run s6g-3 ends on R3 to R6 or a set-state register; the rule exposed G-11
    * - G-6
      - Plan section 13.3 keeps the range banks' advance because "the other paths that end at a line bank have
        time". The allocator's line write ends at a line bank and is the worst class on run s6-5 at 1,000 ps
@@ -735,7 +735,7 @@ the first trial are on estimated wires.
        enable of the line banks). If it stays short after the route, the span is registered a cycle earlier as
        section 13.5 proposes, with the change of G-8.
      - Global route and final stage reports with the line-write line, sign-off ``slack``
-     - open
+     - fixed: guarded and reported; +77.0 ps at the final stage of run s6g-3
    * - G-7
      - Plan section 13.3 names the landing select as the stage with time to spare (+80.6 ps on run s6-5 at 1,000
        ps) and as the source of useful skew for the range compare. In the first trial it is the worst stage after
@@ -746,7 +746,7 @@ the first trial are on estimated wires.
      - The landing select becomes a guarded stage, and no pass clocks R6 earlier than R5. The range compare closes
        by Vt without useful skew.
      - Tree, global route and final stage reports (t+5 R6 landing select), sign-off ``slack``
-     - open
+     - fixed in part: guarded and reported (+123.5 ps at the final stage of run s6g-3); no rule keeps R6 from being clocked earlier than R5
    * - G-8
      - The fallback of plan section 13.5 registers the span a cycle earlier and delays ``post_ready`` by a cycle.
        The grade runs release 1.3's bench unchanged, and its reference model takes a post exactly 6 edges after
@@ -756,7 +756,7 @@ the first trial are on estimated wires.
      - Section 13.5 names the model and bench change (7 edges) and the patch to the grade's sources, and the
        fallback is reviewed before it is taken.
      - Sign-off ``bench`` on the patched copy (run ``+test=forward,hold_timing``)
-     - open
+     - closed: plan section 13.5 takes no fallback
    * - G-9
      - The grade's own bench and latency targets run the core at the bench's default period of 1.176 ns, so the
        own check of the 9-cycle latency never runs at 1 GHz against the 10 ns APB clock. Only sign-off's bench runs
@@ -765,7 +765,7 @@ the first trial are on estimated wires.
      - low
      - The grade's bench and latency targets run at 1.0 ns, and section 13 restates the reset margin.
      - ``make s6-1ghz-latency``, ``make s6-1ghz-bench`` (``short_reset``), sign-off ``bench``
-     - open
+     - fixed: own bench and latency run at 1.0 ns, plan section 13.5 gives the 28.0 ns bound; the bench at 1.0 ns gave G-10
    * - G-10
      - The locked bench was run at core periods near 1,000 ps (the grade's bench binary, ``tb/runs.txt``, periods
        0.98, 0.99, 1.0, 1.01, 1.02, 1.1 and 1.176 ns). At 1.0 ns only ``registers,status_fault`` fails, on the

@@ -541,3 +541,35 @@ North, y 107 to 117     11 (91.6), 14 (157.3), 15 (265.8), 16 (264.4), 18 (57.0)
 
 Cluster 7's flop is an ``SDFHx2``, and cluster 20's flop is an RVT ``SDFHx1``, as the derivative's repairs left
 them.
+
+14 The 1 GHz grade
+------------------
+
+``orc_cache_s6_1ghz`` (release 1.4) is the derivative of section 12 with release 1.3's RTL, laid out again at a
+1.000 ns core clock, and is not signed off (its sign-off items left open are the locked bench's, README and
+``runs/s6g_1.rst``). Ports, protocols, outline, pin places, supply straps, macros and scan chain count are those of
+section 12; the chain lengths are 575 or 576 on ``clk`` and 104 on ``apb_clk`` (run s6g-3). Its database is
+``build/orc_cache_s6_1ghz/6_final.odb``, and ``make views-s6-1ghz`` writes its views into
+``build/orc_cache_s6_1ghz/views/``. What differs at its ports is listed below.
+
+=============================  ======================================  ======================================
+Item                           Derivative (section 12)                 Grade (constraints and run s6g-3)
+=============================  ======================================  ======================================
+``clk`` period                 1.176 ns                                1.000 ns
+Port budgets of ``clk``        headers 410, descriptors 470, read      headers 349, descriptors 400, read
+                               posts 590, context link 650 ps          posts 502, context link 553 ps
+``apb_clk``, APB budget        10 ns, 4 ns                             unchanged
+APB crossings, max delay       1.176 ns                                1.000 ns
+Scan shift                     100 MHz                                 unchanged
+Port-register window           58.8 ps; 27.8 ps at SS                  50 ps; 35.0 ps at SS, 26.2 at TT, 21.4
+                                                                       at FF
+Clock latency, mean at SS      346.7 ps                                348.7 ps (TT 262.0, FF 213.9)
+Power at TT, workload          118.5 mW                                139.0 mW, 132.1 mW in the macros
+Static IR drop at TT           VDD 1.42%, VSS 1.36%                    VDD 1.66% (11.6 mV), VSS 1.59% (11.1 mV)
+Liberty models                 ``orc_cache_s6*``, 0 failures           ``orc_cache_s6_1ghz*``, 0 failures, at
+                                                                       most 1.2 ps optimistic at 40 fF
+=============================  ======================================  ======================================
+
+A top reads the grade's models as section 11.2 gives, with its own ``clk`` at 1.000 ns. The worst setup path at SS
+enters at ``post_valid`` and ends at the read post's clock gate enable with 16.0 ps to spare, inside the 502 ps
+budget; the context link's gate enables are the next (design review, G-3).

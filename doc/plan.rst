@@ -1449,3 +1449,17 @@ design review's section on the 1 GHz speed grade:
 
 The clock gates stay RVT (G-2, G-3), and the port-register pass keeps counting from the port registers' mean
 (G-4), since both changes would be changes to the frozen flow's scripts, which the five released levels share.
+
+The second trial (run s6g-2) met setup and hold at the final stage, but sign-off's equivalence check found that
+the scan reorder after the tree had moved a repair buffer shared with functional logic to the new end of a chain
+(design review, G-11). With ``tail_stops_at_shared`` in the grade's scan settings the tree stage was run again from
+the same scan database (run s6g-3). Its final database meets setup (+16.0 ps at SS in sign-off), hold (+5.3 ps at
+FF), the port-register window (35.0 ps of 50), clock slew, IR drop (1.66%) and the SLVT share (1.8%), and sign-off
+gives ``SIGNOFF OPEN``: every open item is the locked bench's ``registers,status_fault`` run, which stops on its
+own schedule at 1.0 ns (``runs/s6g_1.rst``, section 4). The stage figures of both runs are in that record.
+
+.. figure:: images/orc_cache_s6_1ghz_routed.png
+   :width: 100%
+
+   The 1 GHz grade as routed in run s6g-3 (280.80 x 142.56 um), on the derivative's floorplan. Macros are light
+   blue, and signal wires are M2 blue, M3 red, M4 green, M5 orange, M6 purple and M7 teal.

@@ -311,6 +311,31 @@ four checked rounds, in 676 s. The new paths keep +443.5 ps of setup and more at
 more at FF. ``make views-s6e`` built its views, each Liberty model in a session of its own corner, and ``make
 model-accuracy-s6e`` passed with 0 failures.
 
+6.3 Release 1.4: the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``orc_cache_s6_1ghz`` is the derivative with release 1.3's RTL, unchanged, laid out again from synthesis at a
+1.000 ns core clock (plan, section 13). Run s6g-3 gave ``SIGNOFF OPEN orc_cache_s6_1ghz: 24 passed; open: bench,
+coverage, mutants, gatesim`` with every own check passing. The table below gives its sign-off figures beside the
+derivative's.
+
+=================================  =================================  =================================
+Figure                             Grade, run s6g-3 (1,000 ps)        Derivative, run s6-5 (1,176 ps)
+=================================  =================================  =================================
+Setup at SS                        +16.0 ps                           +49.6 ps
+Hold at FF and SS                  +5.3 ps, +13.4 ps                  +5.0 ps, +23.5 ps
+Port-register skew at SS           35.0 ps (window 50 ps)             27.8 ps (window 58.8 ps)
+Clock slew at TT                   54.4 ps                            52.4 ps
+SLVT cells                         533 of 29,064 (1.8%)               131 of 28,567 (0.5%)
+Power at TT, workload              139.0 mW                           118.5 mW
+Static IR drop at TT               VDD 1.66%, VSS 1.59%               VDD 1.42%, VSS 1.36%
+=================================  =================================  =================================
+
+The open items are one run of the locked bench, ``registers,status_fault``, which stops on the bench's own
+schedule at 1.0 ns: its clear sweep spaces trials by one ``apb_clk`` cycle there, shorter than a trial. The grade
+is therefore not signed off, and ``signoff/pending`` lists the four items with the cause. The run record is
+``runs/s6g_1.rst``; the routed picture is in the plan, section 13.7.
+
 7 RTL freeze and run times
 --------------------------
 

@@ -382,7 +382,11 @@ proc model_write {skeleton target library kind values area} {
         if {[regexp {^(\s*)library\s*\(\s*[^\)]+\)(.*)$} $line -> indent rest]} {
             set line "${indent}library ($library)$rest"
         } elseif {[regexp {^(\s*)lu_table_template\(} $line -> indent]} {
-            if {[info exists templates_written]} { error "timing model: $skeleton has more than one table template" }
+            # write_timing_model gives an output pin of a strong driver a
+            # template of its own (the 1 GHz grade's desc_valid); every table
+            # is replaced by a measured one on the model's templates, so the
+            # skeleton's templates are all dropped and the model's written once
+            if {[info exists templates_written]} { set skip template; continue }
             set templates_written 1
             puts $out [join [model_templates $indent] \n]
             set skip template

@@ -71,6 +71,24 @@ orc_cache_s6,setup_slack_ns,0.049594
 orc_cache_s6,synth_cells,21839
 orc_cache_s6,timed_endpoints,23960
 orc_cache_s6,wire_length_um,344514
+orc_cache_s6_1ghz,bench_cycles,5413
+orc_cache_s6_1ghz,bench_cycles_per_header,2
+orc_cache_s6_1ghz,bench_latency_cycles,9
+orc_cache_s6_1ghz,bench_sustained_end_ns,4698
+orc_cache_s6_1ghz,bench_sustained_start_ns,698
+orc_cache_s6_1ghz,cell_area_um2,4177.64
+orc_cache_s6_1ghz,core_area_um2,38220.6
+orc_cache_s6_1ghz,die_area_um2,40030.8
+orc_cache_s6_1ghz,excepted_endpoints,428
+orc_cache_s6_1ghz,exceptions,14
+orc_cache_s6_1ghz,hold_slack_ns,0.005288
+orc_cache_s6_1ghz,max_delays_ns,1
+orc_cache_s6_1ghz,period_ns,1
+orc_cache_s6_1ghz,power_mw,139
+orc_cache_s6_1ghz,setup_slack_ns,0.016034
+orc_cache_s6_1ghz,synth_cells,21788
+orc_cache_s6_1ghz,timed_endpoints,23964
+orc_cache_s6_1ghz,wire_length_um,349884
 orc_cache_s6_eco,bench_cycles,5389
 orc_cache_s6_eco,bench_cycles_per_header,2
 orc_cache_s6_eco,bench_latency_cycles,9

@@ -21,9 +21,10 @@ M4 green, M5 orange, M6 purple and M7 teal.
 | 1.0.1 | `orc_cache`, `orc_cache_eco` | `4034d8b` | New view scripts with min and max Liberty models measured from the block, on the databases of 1.0 byte for byte. |
 | 1.1 | `orc_cache_eco2` | `594c1dd` | Functional ECO on the kit update's database, after which a header gets `duplicate` only from a held read of its own queue pair. |
 | 1.2 | `orc_cache_s6` | `041200e` | Six-slot derivative with 20 SRAM macros and 264 spare cells, laid out from its first synthesis on the kit update's views. |
-| 1.3 | `orc_cache_s6_eco` | `2905c2b` | Metal-only ECO on the derivative that adds `STATUS` bit 2 (`fault`) from one spare cluster. |
+| 1.3 | `orc_cache_s6_eco` | `2905c2b` | Metal-only ECO on the derivative that adds `STATUS` bit 2 (`fault`) from one spare cluster. Its release run, with all five levels from a clean clone, built commit `1722bdb` (run signoff-11). |
+| 1.4 | `orc_cache_s6_1ghz` | `d194846` | 1 GHz speed grade of the derivative, laid out from synthesis at a 1.000 ns core clock; not signed off, since the locked bench faults at that period. |
 
-This checkout describes release 1.3. The hand-off views are build products and none is committed, and `make
+This checkout describes release 1.3 and the 1 GHz grade of release 1.4. The hand-off views are build products and none is committed, and `make
 handoff` builds them from the signed-off databases. The history of every release, with the runs behind each
 figure below, is given in the orc_cache release notes (`doc/release_notes.rst`).
 
@@ -32,59 +33,62 @@ figure below, is given in the orc_cache release notes (`doc/release_notes.rst`).
 A level is signed off only when the `signoff` command gives `SIGNOFF PASS` for it and every own check of the level
 passes.
 
-**`orc_cache`** (frozen block, release 1.0) is signed off. Run signoff-10, one `make signoff` of a clean clone of
-commit `9896a50`, gave `SIGNOFF PASS orc_cache: 27 passed`, and its release bar gave 28 passed.
+**`orc_cache`** (frozen block, release 1.0) is signed off. Run signoff-11, one `make signoff` of a clean clone of
+commit `1722bdb` that built all five levels, gave `SIGNOFF PASS orc_cache: 28 passed`.
 
-**`orc_cache_eco`** (kit update, release 1.0) is signed off. Run signoff-10 at commit `9896a50` gave `SIGNOFF PASS
-orc_cache_eco: 28 passed`, and its release bar gave 29 passed.
+**`orc_cache_eco`** (kit update, release 1.0) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_eco: 29
+passed`.
 
-**`orc_cache_eco2`** (release 1.1) is signed off. Run signoff-10 at commit `9896a50` gave `SIGNOFF PASS
-orc_cache_eco2: 28 passed`, and its release bar gave 29 passed.
+**`orc_cache_eco2`** (release 1.1) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_eco2: 29 passed`.
 
-**`orc_cache_s6`** (release 1.2) is signed off. Run signoff-10 at commit `9896a50` gave `SIGNOFF PASS
-orc_cache_s6: 27 passed`, and its release bar gave 28 passed.
+**`orc_cache_s6`** (release 1.2) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_s6: 28 passed`.
 
-**`orc_cache_s6_eco`** (release 1.3) is signed off. Run s6e-1 at commit `2905c2b`, on the derivative's database
-of run s6-5, gave `SIGNOFF PASS orc_cache_s6_eco: 29 passed`, and its release bar gave 30 passed.
+**`orc_cache_s6_eco`** (release 1.3) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_s6_eco: 29
+passed`, with the same four checked route rounds as run s6e-1.
 
-In both runs every own check of every level passed. Every database of run signoff-10 came out byte for byte
-that of the run named in its column below, so the figures of those runs hold for it. `make handoff` in run
-signoff-10 and `make views-s6e` in run s6e-1 built the views of all five levels, and every Liberty model check
-passed with 0 failures. The RTL is frozen at commit `9f13f45`, and later releases change it only by patches that
-make applies to a copy.
+**`orc_cache_s6_1ghz`** (release 1.4, the derivative with release 1.3's RTL laid out again at a 1.000 ns core
+clock) is not signed off. Run s6g-3 at commit `d194846` gave `SIGNOFF OPEN orc_cache_s6_1ghz: 24 passed; open:
+bench, coverage, mutants, gatesim`, with every own check passing and setup, hold, clocks, IR, DRC and LVS met. Every
+open item is the locked bench's `registers,status_fault` run, which stops on the bench's own schedule at 1.0 ns, not
+on the design; `signoff/pending` gives the cause ([runs s6g-1 to s6g-3](runs/s6g_1.rst), section 4).
+
+In run signoff-11 every own check of every level passed, and every database came out byte for byte that of run
+signoff-10 (four earlier levels) or run s6e-1 (release 1.3), so the figures of the runs named in the columns below
+hold for it ([run signoff-11](runs/signoff_11.rst)). `make release` on its build passed all five release bars (29 or 30 passed each), and `make handoff` built the views of all five levels with 0 model failures. The RTL is frozen at commit `9f13f45`, and later
+releases change it only by patches that make applies to a copy.
 
 The table below sets each target against the measured results. Each column names the run that gave its figures,
 and a cell that names another run comes from that run.
 
-| Target | Specification | Frozen block (run signoff-7) | Kit update (run signoff-7) | Release 1.1 (run eco2-2) | Derivative `orc_cache_s6` (run s6-5) | Release 1.3 `orc_cache_s6_eco` (run s6e-1) | Source |
-|---|---|---|---|---|---|---|---|
-| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | 9 in every run | 9 in every run | 9 in every run | bench, `make latency` |
-| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | 2.0 cycles per header | 2.0 cycles per header | bench run `workload` |
-| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps, a register path (the 64-bit add) | +23.6 ps (input path `ctx_out_ready`); +25.8 ps on register paths (the 64-bit add) | +49.6 ps; +52.4 ps on register paths | +49.9 ps; +52.4 ps on register paths; new paths +443.5 ps and more | `signoff run`, slack |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | +5.0 ps at FF, +23.5 ps at SS | +5.0 ps at FF, +23.5 ps at SS; new paths +20.2 ps and more at FF | `signoff run`, slack |
-| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | 52.4 ps | 52.4 ps | `signoff run`, clocks |
-| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | 27.8 ps at SS, 22.1 at TT, 19.0 at FF, `scan_out` registers included | 27.8 ps at SS, 22.1 at TT, 19.0 at FF | `signoff run`, clocks |
-| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met | met | met | met | met | `signoff run` |
-| Slew, capacitance | library limits (0.32 ns) | pass | pass (worst 294.6 ps) | pass (worst 315.5 ps) | pass (worst data slew 240.1 ps at SS, under the repair's 294.4) | pass (240.1 ps, unchanged) | `signoff run`, electrical |
-| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps | 44.3 ps (run eco2-3) | 167.2 ps | 167.2 ps | final stage reports |
-| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps | 25.8 ps (the worst register path) | 186.2 ps | 186.2 ps | final stage reports |
-| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps | 121.5 ps (run eco2-3) | 155.6 ps | 155.6 ps | final stage reports |
-| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | 158.1 ps (run eco2-3) | 256.6 ps | 256.6 ps | final stage reports |
-| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells) | 0.1% (40 cells) | 0.5% (131 of 28,567 cells) | 0.5% (131 of 28,567 cells) | `flow/slvt_share.tcl`, and the final netlist for the ECOs |
-| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged | unchanged | 280.80 x 142.56 um (40,031 um2) against its own 38,770 to 40,100 um2; 50.5% at floorplan, 53% at global route | unchanged | `make check-floorplan`, `signoff run` |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | M2 to M7 | M2 to M7 (the change on M2 to M5); M8 and M9 unchanged | `make check-floorplan`, frozen check |
-| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | 1.39% on VDD, 1.26% on VSS | 1.42% on VDD, 1.36% on VSS | 1.42% on VDD, 1.36% on VSS | `signoff run`, ir |
-| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations; clean after 4 iterations (1,333 s at 10 threads) | pass; DRC 0 violations; 23 nets rerouted in four checked rounds (676 s) | `signoff run` |
-| Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | 0 | 0 | `make check-eco`, `make s6-banned` |
-| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | 28,567 placed, 264 spare cells among them (116,212 with taps and fill), ceiling 58,000 | 28,567 placed, 0 added, removed, resized or moved; 7 spare gates and 1 spare flop used | run records |
-| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops; shift passes | 575 or 576 flops a chain on `clk` (24 spare flops among them), 104 on `apb_clk`; shift passes | the derivative's chain lengths; shift passes | `make own-checks` |
-| Liberty models against the block, every port and edge, SS, TT and FF | at most 2 ps optimistic and 30 ps pessimistic | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF (run handoff-2) | at most 1.2 ps optimistic and 1.3 ps pessimistic (run handoff-2) | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF | 854 input and 602 output times a corner: at most 1.0 ps optimistic and 1.1 ps pessimistic, 0 failures | 854 input and 602 output times a corner: at most 1.0 ps optimistic, 0 failures | `make model-accuracy` and its per-level targets |
-| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | 118.5 mW, 112.7 mW of it the macros | 118.5 mW | `signoff run`, power |
-| Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | 16 of 16 items (six-slot bench) | 16 of 16 items; `status_fault` fails on the release 1.2 RTL, as it must | `signoff run`, bench |
-| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes | 100% of lines and branches | 100% of lines and branches | `signoff run`, coverage |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | 29 of 30, 20 of 20; the same survivor | 29 of 30, 20 of 20; the same survivor | `signoff run`, mutants; `make mutant-proofs` |
-| Four-state check | no unknown control output after reset | pass | same RTL | pass, 596 samples (run eco2-3) | pass, 596 samples | pass, 596 samples | `make xcheck` and its per-level targets |
-| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | not run, because the models' slot count is 2 (plan, section 11.1) | not run, as for release 1.2 | `make model` |
+| Target | Specification | Frozen block (run signoff-7) | Kit update (run signoff-7) | Release 1.1 (run eco2-2) | Derivative `orc_cache_s6` (run s6-5) | Release 1.3 `orc_cache_s6_eco` (run s6e-1) | 1 GHz grade `orc_cache_s6_1ghz` (run s6g-3) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Descriptor latency | exactly 9 cycles | 9 in every run | same RTL | 9 in every run | 9 in every run | 9 in every run | 9 in every run at 1.0 ns | bench, `make latency` |
+| Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | 2.0 cycles per header | 2.0 cycles per header | 2.0 cycles per header | bench run `workload` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps, a register path (the 64-bit add) | +23.6 ps (input path `ctx_out_ready`); +25.8 ps on register paths (the 64-bit add) | +49.6 ps; +52.4 ps on register paths | +49.9 ps; +52.4 ps on register paths; new paths +443.5 ps and more | +16.0 ps (input path `post_valid` to the post gate's enable); +23.1 ps on register paths (flow) | `signoff run`, slack |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | +5.0 ps at FF, +23.5 ps at SS | +5.0 ps at FF, +23.5 ps at SS; new paths +20.2 ps and more at FF | +5.3 ps at FF, +13.4 ps at SS | `signoff run`, slack |
+| Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | 52.4 ps | 52.4 ps | 54.4 ps | `signoff run`, clocks |
+| Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | 27.8 ps at SS, 22.1 at TT, 19.0 at FF, `scan_out` registers included | 27.8 ps at SS, 22.1 at TT, 19.0 at FF | 35.0 ps at SS, 26.2 at TT, 21.4 at FF, in a window of 50 ps (5% of 1.000 ns) | `signoff run`, clocks |
+| Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met | met | met | met | met | met at 349, 400, 502 and 553 ps; APB 4 ns | `signoff run` |
+| Slew, capacitance | library limits (0.32 ns) | pass | pass (worst 294.6 ps) | pass (worst 315.5 ps) | pass (worst data slew 240.1 ps at SS, under the repair's 294.4) | pass (240.1 ps, unchanged) | pass (worst data slew 244.6 ps at SS) | `signoff run`, electrical |
+| Range compare (t+4) | 118 ps of slack kept for the kit update (plan) | 135.3 ps | 57.0 ps | 44.3 ps (run eco2-3) | 167.2 ps | 167.2 ps | 68.9 ps | final stage reports |
+| 64-bit add (t+6) | 118 ps (plan) | 129.1 ps | 30.1 ps | 25.8 ps (the worst register path) | 186.2 ps | 186.2 ps | 119.2 ps | final stage reports |
+| Byte-count loop (t+6) | 118 ps (plan) | 196.8 ps | 110.8 ps | 121.5 ps (run eco2-3) | 155.6 ps | 155.6 ps | 75.8 ps | final stage reports |
+| Landing select (t+5) | none in the plan | 171.4 ps | 51.4 ps | 158.1 ps (run eco2-3) | 256.6 ps | 256.6 ps | 123.5 ps | final stage reports |
+| SLVT share | <= 32% of cells | 0.1% (23 cells) | 0.1% (31 cells) | 0.1% (40 cells) | 0.5% (131 of 28,567 cells) | 0.5% (131 of 28,567 cells) | 1.8% (533 of 29,064 cells) | `flow/slvt_share.tcl`, and the final netlist for the ECOs |
+| Outline | die 45,910 to 46,840 um2, 2:1 | 302.40 x 153.36 um (46,376 um2) | unchanged | unchanged | 280.80 x 142.56 um (40,031 um2) against its own 38,770 to 40,100 um2; 50.5% at floorplan, 53% at global route | unchanged | the derivative's outline, 280.80 x 142.56 um; 53.6% | `make check-floorplan`, `signoff run` |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7; M8 and M9 unchanged | M2 to M7; M8 and M9 unchanged | M2 to M7 | M2 to M7 (the change on M2 to M5); M8 and M9 unchanged | M2 to M7 | `make check-floorplan`, frozen check |
+| Static IR drop at TT | <= 2% per rail | 1.39% on VDD, 1.25% on VSS | 1.39% on VDD, 1.26% on VSS | 1.39% on VDD, 1.26% on VSS | 1.42% on VDD, 1.36% on VSS | 1.42% on VDD, 1.36% on VSS | 1.66% on VDD, 1.59% on VSS | `signoff run`, ir |
+| Routing, DRC and LVS | no class of error beyond a stock block's | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations | pass; DRC 0 violations; clean after 4 iterations (1,333 s at 10 threads) | pass; DRC 0 violations; 23 nets rerouted in four checked rounds (676 s) | pass; DRC 0 violations; clean after 7 iterations (1,948 s at 8 threads) | `signoff run` |
+| Banned cells (kit update) | none | 1,757 (n/a) | 0 | 0 | 0 | 0 | 0 | `make check-eco`, `make s6-banned` |
+| Cells | about 50,000 placed (estimate) | 30,018 placed (117,393 with taps and fill) | 32,356 placed (119,394 with taps and fill) | 33,149 placed (120,815 with taps and fill) | 28,567 placed, 264 spare cells among them (116,212 with taps and fill), ceiling 58,000 | 28,567 placed, 0 added, removed, resized or moved; 7 spare gates and 1 spare flop used | 29,064 placed | run records |
+| Scan | 8 chains on `clk`, 1 on `apb_clk` | 649 or 650 flops a chain on `clk`, 104 on `apb_clk`; shift passes | same chains | chains 3 and 4 at 656 and 651 flops; shift passes | 575 or 576 flops a chain on `clk` (24 spare flops among them), 104 on `apb_clk`; shift passes | the derivative's chain lengths; shift passes | 575 or 576 flops a chain on `clk`, 104 on `apb_clk`; shift passes | `make own-checks` |
+| Liberty models against the block, every port and edge, SS, TT and FF | at most 2 ps optimistic and 30 ps pessimistic | 4,124 times a corner: at most 1.2 ps optimistic and 1.4 ps pessimistic, both at 40 fF; within 0.1 ps at 10 fF (run handoff-2) | at most 1.2 ps optimistic and 1.3 ps pessimistic (run handoff-2) | at most 1.1 ps optimistic and 1.2 ps pessimistic, both at 40 fF | 854 input and 602 output times a corner: at most 1.0 ps optimistic and 1.1 ps pessimistic, 0 failures | 854 input and 602 output times a corner: at most 1.0 ps optimistic, 0 failures | at most 1.2 ps optimistic, 0 failures | `make model-accuracy` and its per-level targets |
+| Power at TT, workload | estimate | 144.1 mW, 138.0 mW of it the macros' specified figure | 144.4 mW | 144.5 mW | 118.5 mW, 112.7 mW of it the macros | 118.5 mW | 139.0 mW, 132.1 mW of it the macros | `signoff run`, power |
+| Bench | every run passes | 16 of 16 items | same RTL | 16 of 16 items (patched bench) | 16 of 16 items (six-slot bench) | 16 of 16 items; `status_fault` fails on the release 1.2 RTL, as it must | 15 of 16 items; `registers,status_fault` stops on the locked bench's own schedule at 1.0 ns (open) | `signoff run`, bench |
+| Coverage | 90% of lines and branches | 100% and 100%, two unreachable state defaults excluded | same RTL | passes | 100% of lines and branches | 100% of lines and branches | not judged: the run above fails in it (open) | `signoff run`, coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20; the survivor proved equal at the ports | same RTL | both bars pass; one survivor, the CAPTURE term | 29 of 30, 20 of 20; the same survivor | 29 of 30, 20 of 20; the same survivor | not judged: the run above fails in it (open) | `signoff run`, mutants; `make mutant-proofs` |
+| Four-state check | no unknown control output after reset | pass | same RTL | pass, 596 samples (run eco2-3) | pass, 596 samples | pass, 596 samples | pass, 596 samples | `make xcheck` and its per-level targets |
+| Protocol models | no error, under 5 minutes | pass, 70 s and 140 s | same RTL | pass from the patched copy (run eco2-1) | not run, because the models' slot count is 2 (plan, section 11.1) | not run, as for release 1.2 | not run, as for release 1.2 | `make model` |
 
 Figures that rest on the macros' typical-only Liberty views are estimates, and so are power and IR drop, whose
 macro share is the specified figure. The IR drop is fed at the block's M9 supply pins, which stand for the top
@@ -127,9 +131,13 @@ Each item is given in full, with its figures, in the release notes, section 8.
 - In release 1.2 hold buffers on nets shared with the byte-count loop leave it 6.1 ps after the tree, which ends at
   155.6 ps on extracted wires. Design review items S6-3, S6-5 and S6-6 stay open in part, on a moved clock gate,
   the east zone's spare cells and the compare gap ([runs s6-3 to s6-5](runs/s6_2.rst)).
-- One `make signoff` from a clean clone that builds and signs off all five levels, with the four released
-  databases byte for byte those of run signoff-10, followed by `make release` and `make handoff`, has not been
-  run. Run s6e-1 built release 1.3 in the working tree ([run s6e-1](runs/s6e_1.rst), [run signoff-10](runs/signoff_10.rst)).
+- The 1 GHz grade is not signed off: the locked bench's `registers,status_fault` run stops on its own schedule at
+  1.0 ns, so sign-off's bench, coverage, mutants and gatesim stay open; the test passes at 0.98 and 1.02 ns
+  (`make s6-1ghz-fault-bracket`). At other periods near 1 GHz some reset runs of the locked bench swap slots 0 and 1
+  against the model, which was not traced (design review, G-10; [runs s6g-1 to s6g-3](runs/s6g_1.rst)).
+- One `make signoff` from a clean clone that builds and signs off all six levels has not been run; the grade was
+  built in the working tree, the other five in run signoff-11. The grade keeps 16.0 ps of setup at SS, on the post
+  gate's enable, and 5.3 ps of hold at FF, and its clock gates stay RVT (design review, G-2 to G-4).
 - The release 1.3 route does not keep M2 and M3 corner spacing to the held wires by itself, so the stage checks
   each round in a second session and routes the kept neighbours again (plan, section 12.6, and
   [run s6e-1](runs/s6e_1.rst), section 3).
@@ -145,10 +153,10 @@ project's sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block and for the derivative (`make ci-s6`). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
-| `make signoff` | Every level from RTL to GDS, ECOs included, with its own checks and `signoff run --record`. It fails if any level fails |
-| `make release` | `signoff run --release` of the five configurations on the built databases |
-| `make handoff` | The views of the five databases and the accuracy of their Liberty models. It builds no database |
+| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block, the derivative (`make ci-s6`) and the 1 GHz grade (`make ci-s6-1ghz`, 901 s for all of `.ci/run` on a clean clone of `d194846`, beside other runs). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
+| `make signoff` | Every level from RTL to GDS, ECOs included and the 1 GHz grade last in the derivative's chain, with its own checks and `signoff run --record`. It fails if any level fails; a level whose only failures are rows of `signoff/pending` gives `SIGNOFF OPEN` and does not stop it |
+| `make release` | `signoff run --release` of the six configurations on the built databases |
+| `make handoff` | The views of the six databases and the accuracy of their Liberty models. It builds no database |
 | `make model` | Both Murphi protocol models (outside CI) |
 
 Each level also has targets of its own, as listed below. The benches run outside CI.
