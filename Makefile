@@ -263,9 +263,11 @@ signoff-frozen: $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
-# The six-slot derivative (s6/s6.mk), then its metal-only ECO
-# (eco/s6_eco/s6_eco.mk) and the 1 GHz grade (s6_1ghz/s6_1ghz.mk), run
-# beside the rest from the start. The
+# The kit update's views and the patched sources that the derivative's levels
+# share are made first. Then the six-slot derivative (s6/s6.mk) and its
+# metal-only ECO (eco/s6_eco/s6_eco.mk), and the 1 GHz grade
+# (s6_1ghz/s6_1ghz.mk), which is laid out from its own synthesis, run beside
+# the rest from the start. The
 # frozen block, then the kit update's ECO on its final database (eco/eco.mk),
 # each signed off against its own configuration. Once the frozen GDS is
 # written, its own checks and sign-off run beside the ECO's stages, which
@@ -274,8 +276,9 @@ signoff-frozen: $(BUILD)/6_final.gds
 # either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
 signoff:
 	@status=0; \
-	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; \
-	  $(MAKE) --no-print-directory signoff-s6-1ghz || d=1; exit $$d; } & derivative=$$!; \
+	$(MAKE) --no-print-directory $(KIT_DIR)/libs.txt $(S6G_SRC)/patched || exit 1; \
+	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; exit $$d; } & derivative=$$!; \
+	$(MAKE) --no-print-directory signoff-s6-1ghz & grade=$$!; \
 	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds; then \
 	  $(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
 	  $(MAKE) --no-print-directory eco || status=1; \
@@ -286,6 +289,7 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	else status=1; fi; \
 	wait $$derivative || status=1; \
+	wait $$grade || status=1; \
 	exit $$status
 
 # The release bars of the sign-off command on every configuration, each into

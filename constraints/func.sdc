@@ -37,7 +37,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan shift is off in functional mode
+# Functional mode holds scan_en at 0, so no path from it is timed in this mode.
+# Shift mode (shift.sdc) times scan_en as data at the shift clock.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -105,6 +106,9 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
+# The flow's stages free scan_en after scan stitching and repair hold on its
+# tree against these delays (its setup false-pathed); sign-off holds it at 0
+# here and times it in shift mode.
 set_input_delay  {*}$core_outside -max [expr {$core_period / 5.0}] [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0     [get_ports scan_en]
 set_input_delay  {*}$core_outside -max [expr {$core_period / 5.0}] $core_scan_in

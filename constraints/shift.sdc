@@ -33,13 +33,6 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ------------------------------------------------------------------------------
-# Mode
-# ------------------------------------------------------------------------------
-
-# Scan shift selects the scan input of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
-# ------------------------------------------------------------------------------
 # Port electrical
 # ------------------------------------------------------------------------------
 
@@ -80,6 +73,10 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Scan enable, both domains
 # ------------------------------------------------------------------------------
 
+# scan_en is timed as data in this mode, not held by case analysis: its setup
+# and hold from the port to the SE pin of every scan flop and clock gate, in
+# either domain, at the 10 ns shift clock. With scan_en free, this mode also
+# times the flops' functional inputs at 10 ns.
 set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0    [get_ports scan_en]
 set_input_delay {*}$apb_outside  -max 2000 [get_ports scan_en] -add_delay
