@@ -154,7 +154,8 @@ Clock        Corner  Mean arrival       Model range         Pin capacitance
 
 Each domain has its own asynchronous, active-low reset pin, listed below. Each pin is synchronized by two flops
 into both domains, and a reset is taken two rising edges of the domain's clock after its pin falls and released
-two edges after it rises. Both clocks must run during a reset. What each reset does is specified in the
+two edges after it rises. For an APB access, the core reset is released two rising edges of ``apb_clk`` after
+``rst_n`` rises. Both clocks must run during a reset. What each reset does is specified in the
 orc_cache interface document, section 7.
 
 =============  ===========  ==================================  ==============================================

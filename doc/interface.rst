@@ -178,7 +178,7 @@ and sends a writeback only for a valid line, always just ahead of the fetch that
 
 A refill beat is taken whenever ``ctx_in_ready`` is high, which is always outside a core reset. A beat whose QPN
 is not that of the outstanding fetch, or that arrives with no fetch outstanding, is dropped and increments
-``STALE``.
+``STALE``. A fetch is outstanding from the edge after its beat is transferred until its refill beat is taken.
 
 4 Read posts and the cache
 --------------------------
@@ -198,8 +198,9 @@ one live read is never evicted. On a miss the block takes an invalid way of the 
 evicts the least recently used way that holds no live read, with a writeback of its context word. A way is used when
 a read is posted to it. If all four ways of the set hold live reads, ``post_ready`` stays low until a read of that
 set retires or is released (section 4.2). Each queue pair has ``SLOTS`` slots (8 in this build), and a post to a
-queue pair whose slots are all live or held waits in the same way. The lowest free slot is taken. ``post_ready``
-also stays low while ``CONTROL.enable`` is 0.
+queue pair whose slots are all live or held waits in the same way. The slot is chosen when the post's line is
+read, as the lowest slot free then. While ``CONTROL.enable`` is 0 no post is started. A post already started
+completes its lookup, fetch, slot choice and writes, keeps its slot, and waits with ``post_ready`` low.
 
 4.2 Queue-pair release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -313,9 +314,10 @@ Offset   Name          Access  Reset       Contents
 0x004    SCRATCH       RW      0           Free for software
 0x010    CONTROL       RW      0x1         Bit 0 ``enable``: posts are taken. Bit 1 ``clear``:
                                            writing 1 clears every counter, reads 0
-0x014    STATUS        RO                  Bit 0 fetch outstanding. Bit 1 post waiting.
-                                           Bit 2 ``fault`` (six-slot block from release 1.3,
-                                           0 elsewhere). Bits 11:8 ``SLOTS``
+0x014    STATUS        RO                  Bit 0 fetch outstanding (section 3.4). Bit 1 post
+                                           waiting (``post_valid`` is high). Bit 2 ``fault``
+                                           (six-slot block from release 1.3, 0 elsewhere).
+                                           Bits 11:8 ``SLOTS``
 0x018    RELEASE       RW      0           Write: bits 23:0 give the QPN to release, other bits
                                            and ``apb_pstrb`` are ignored (section 4.2). Read:
                                            bits 23:0 QPN of the last release, bits 27:24 slots
@@ -330,7 +332,7 @@ Offset   Name          Access  Reset       Contents
 0x03C    STALE         RO      0           Refill beats dropped
 =======  ============  ======  ==========  =====================================================
 
-The counters are 32 bits and wrap. ``apb_pstrb`` selects the bytes written in ``SCRATCH`` and ``CONTROL``.
+Bits that the table does not name read 0, and writes to them are ignored. The counters are 32 bits and wrap. ``apb_pstrb`` selects the bytes written in ``SCRATCH`` and ``CONTROL``.
 A write to ``RELEASE`` waits for the release and its hold before it completes.
 ``apb_pprot`` is ignored. A write to a read-only register, and any access to an address not in the table,
 completes with ``PSLVERR`` and changes nothing. Read data is 0 on every access that ends with ``PSLVERR``.
@@ -373,10 +375,15 @@ Access in flight            Completes with ``PSLVERR``, a write is lost       Ab
 ``apb_pready``              Unchanged                                         0
 ==========================  ================================================  ==========================================
 
+In the ``clk`` cycle after the second edge, ``post_ready``, ``ctx_out_valid`` and ``ctx_in_ready`` are already 0
+and no input is taken, while ``desc_valid`` can still carry the descriptor of a header taken before. Every output
+in the table is 0 from the next cycle until the release.
+
 An APB write to a core register is either applied once or not at all when either reset falls during it, and is
 never replayed after the reset ends. The first access after either reset ends is served normally, including one
 whose setup phase is in the first ``apb_clk`` cycle after release, and a header or post in the first ``clk``
-cycle after the core reset ends.
+cycle after the core reset ends. For an APB access, the core reset is released two rising edges of ``apb_clk``
+after ``rst_n`` rises.
 
 8 Scan
 ------

@@ -153,7 +153,9 @@ The allocator serves one post at a time. It reads the post's set from the tag ba
 reads the four line words, takes the lowest slot that is neither live nor held, computes the span
 ``max(1, ceil(length / MTU))``, and writes the merged range words, the updated word 3 with ``expected_psn = psn +
 span``, the landing entry and a zero count. Only then does the line manager set the live bit, and ``post_ready``
-rises in that same cycle. If no slot is free the allocator waits with ``post_ready`` low.
+rises in that same cycle. If no slot is free the allocator waits with ``post_ready`` low. While ``CONTROL.enable``
+is 0 it starts no post; a post already started completes its writes, keeps its slot and waits with ``post_ready``
+low.
 
 4.2 Line manager
 ~~~~~~~~~~~~~~~~
