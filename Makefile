@@ -54,7 +54,8 @@ SETTINGS  = BLOCK=$(BLOCK) THREADS=$(THREADS) SLOTS=$(SLOTS)
 # A derivative adds the settings and views that its own settings read
 COMMON    = flow/setup.tcl flow/$(BLOCK)/setup.tcl $(BLOCK_INPUTS)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
-SDC_FILES = constraints/func.sdc constraints/shift.sdc
+# The stages read the functional constraints alone; shift mode is sign-off's
+SDC_FILES = constraints/func.sdc
 
 SYNTH_INPUTS        = $(COMMON) flow/synth.tcl flow/abc.script flow/$(BLOCK)/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS    = $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl $(SDC_FILES) $(BUILD)/1_synth.v
@@ -241,7 +242,16 @@ final-floorplan: final-files
 final-slvt-share: final-files
 	SLVT_INPUT=$(BUILD)/6_final.odb $(OPENROAD_RUN) flow/slvt_share.tcl
 
-OWN_CHECKS = final-floorplan:floorplan final-slvt-share:slvt_share scan-shift:scan_shift xcheck:xcheck latency:latency
+# The shift-mode timing report from scan_en at every corner, on the level's
+# final database: it fails where no path from scan_en is timed
+# (scripts/scan_enable_timing.py). $(call scan_enable_check,LEVEL)
+scan_enable_check = $(PYTHON_EXE) scripts/scan_enable_timing.py signoff/$(1).toml build/$(1)/scan_enable --threads 2
+
+scan-enable: final-files
+	$(call scan_enable_check,$(BLOCK))
+
+OWN_CHECKS = final-floorplan:floorplan final-slvt-share:slvt_share scan-shift:scan_shift xcheck:xcheck latency:latency \
+             scan-enable:scan_enable
 
 own-checks: final-fresh
 	@status=0; \

@@ -98,7 +98,10 @@ eco-map: $(KIT_DIR)/libs.txt
 # replacement table's proof, and banned instances, macro places and supply
 # wiring of the ECO database. A failing one whose name stands as a key in
 # signoff/pending is open and does not stop the target.
-ECO_OWN_CHECKS = check-kit:kit_update eco-map:eco_map check-eco:eco_database
+ECO_OWN_CHECKS = check-kit:kit_update eco-map:eco_map check-eco:eco_database eco-scan-enable:eco_scan_enable
+
+eco-scan-enable: eco-fresh
+	$(call scan_enable_check,$(BLOCK)_eco)
 
 # The ECO's stages as built, with the frozen flow and the kit update under
 # them, checked for freshness without building them

@@ -74,7 +74,10 @@ s6-banned: s6-fresh
 # A failing one whose name stands as a key in signoff/pending is open and does
 # not stop the target. The bench fragment adds its checks to S6_OWN_CHECKS.
 S6_OWN_CHECKS += s6-final-floorplan:s6_floorplan s6-final-slvt-share:s6_slvt_share s6-scan-shift:s6_scan_shift \
-                 s6-banned:s6_banned
+                 s6-banned:s6_banned s6-scan-enable:s6_scan_enable
+
+s6-scan-enable: s6-fresh
+	$(call scan_enable_check,orc_cache_s6)
 
 s6-own-checks: s6-fresh
 	@status=0; \

@@ -134,7 +134,11 @@ s6-1ghz-banned: s6-1ghz-fresh
 # not stop the target
 S6G_OWN_CHECKS = s6-1ghz-final-floorplan:s6g_floorplan s6-1ghz-final-slvt-share:s6g_slvt_share \
                  s6-1ghz-scan-shift:s6g_scan_shift s6-1ghz-banned:s6g_banned s6-1ghz-xcheck:s6g_xcheck \
-                 s6-1ghz-latency:s6g_latency s6-1ghz-fault-bracket:s6g_fault_bracket
+                 s6-1ghz-latency:s6g_latency s6-1ghz-fault-bracket:s6g_fault_bracket \
+                 s6-1ghz-scan-enable:s6g_scan_enable
+
+s6-1ghz-scan-enable: s6-1ghz-fresh
+	$(call scan_enable_check,$(S6G_BLOCK))
 
 s6-1ghz-own-checks: s6-1ghz-fresh
 	@status=0; \

@@ -219,7 +219,11 @@ eco2-xcheck: $(ECO2_SRC)/patched
 
 # A failing one whose name stands as a key in signoff/pending is open and does
 # not stop the target
-ECO2_OWN_CHECKS = check-eco2:eco2_database eco2-scan-shift:eco2_scan_shift eco2-bench-frozen:eco2_frozen_fails eco2-xcheck:eco2_xcheck
+ECO2_OWN_CHECKS = check-eco2:eco2_database eco2-scan-shift:eco2_scan_shift eco2-bench-frozen:eco2_frozen_fails eco2-xcheck:eco2_xcheck \
+                  eco2-scan-enable:eco2_scan_enable
+
+eco2-scan-enable: eco2-fresh
+	$(call scan_enable_check,$(BLOCK)_eco2)
 
 check-eco2:
 	@$(MAKE) --no-print-directory check-eco ECO_DB=$(ECO2_BUILD)/6_final.odb FROZEN_DB=$(ECO_BUILD)/6_final.odb

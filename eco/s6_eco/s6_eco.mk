@@ -195,7 +195,10 @@ s6e-scan-shift: s6e-fresh scripts/scan_cells.tcl scripts/scan_shift_tb.sv
 # A failing one whose name stands as a key in signoff/pending is open and does
 # not stop the target. The bench fragment adds its checks to S6E_OWN_CHECKS.
 S6E_OWN_CHECKS += s6e-floorplan:s6e_floorplan s6e-slvt-share:s6e_slvt_share s6e-scan-shift:s6e_scan_shift \
-                  s6e-banned:s6e_banned s6e-xcheck:s6e_xcheck
+                  s6e-banned:s6e_banned s6e-xcheck:s6e_xcheck s6e-scan-enable:s6e_scan_enable
+
+s6e-scan-enable: s6e-fresh
+	$(call scan_enable_check,orc_cache_s6_eco)
 
 s6e-own-checks: s6e-fresh
 	@status=0; \
