@@ -13,12 +13,19 @@ kit's installed views where the configuration lists no corner). For each
 corner it runs one OpenROAD session of its own: the database, that corner's
 Liberty, parasitics extracted afresh with the corner's rules, and the shift
 constraints with the clocks propagated. It then reports the worst path from
-scan_en for setup (max) and for hold (min).
+scan_en for setup (max) and for hold (min) in each path group: "clk" and
+"apb_clk" hold the SE pins of each domain timed against that domain's own
+delay on scan_en, and "path delay" the leg of each clock's delay into the
+other domain, which the crossings' bound of one core period holds. Last, it
+lists every path of the mode that misses setup or hold, whatever its start.
 
 The check fails when any corner's session fails, when a report is missing or
-can't be read, when either report finds no path from scan_en (as when the
-constraints hold the port by case analysis), or when the worst path does not
-end at an SE pin. The slack is reported, not judged: sign-off judges it.
+can't be read, when a report finds no path from scan_en to the SE pins of
+either domain (as when the constraints hold the port by case analysis), when
+a path from scan_en ends elsewhere than an SE pin, or when a path that misses
+is not a leg of scan_en into the other domain: those legs are the one miss
+that signoff/pending lists for shift mode, and no other miss may hide behind
+that row. The slack is reported, not judged: sign-off judges it.
 
 --sdc replaces the mode's constraint files, to show the check failing on
 constraints that hold scan_en constant. --odb reads another database of the
@@ -106,6 +113,8 @@ foreach sdc {{{sdcs}}} {{ read_sdc $sdc }}
 foreach {{kind delay}} {{setup max hold min}} {{
     report_checks -from [get_ports scan_en] -path_delay $delay -format full_clock_expanded \\
         -digits 1 -group_path_count 1 -endpoint_path_count 1 > {out}/$kind.rpt
+    report_checks -path_delay $delay -slack_max 0 -format short -digits 1 \\
+        -group_path_count 100000 -endpoint_path_count 1 > {out}/${{kind}}_misses.rpt
 }}
 puts "scan_en reports written"
 """
@@ -115,7 +124,7 @@ def run_corner(corner, odb, sdcs, mode_vars, out_dir, threads, placement):
     name, libs, rules = corner
     corner_dir = os.path.join(out_dir, name)
     os.makedirs(corner_dir, exist_ok=True)
-    for kind in ("setup", "hold"):
+    for kind in ("setup", "hold", "setup_misses", "hold_misses"):
         path = os.path.join(corner_dir, f"{kind}.rpt")
         if os.path.exists(path):
             os.remove(path)
@@ -146,37 +155,59 @@ def run_corner(corner, odb, sdcs, mode_vars, out_dir, threads, placement):
 
 
 def read_path(block):
-    """One path of a report: slack (ps), endpoint pin, its cell, and the startpoint's clock."""
+    """One path of a full report: path group, slack (ps), endpoint pin, its cell, and the startpoint's clock."""
     start = re.search(r"^Startpoint: scan_en \(input port clocked by (\S+)\)", block, re.M)
+    group = re.search(r"^Path Group: (.+)$", block, re.M)
     slack = re.search(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)", block, re.M)
-    if not start or not slack:
+    if not start or not group or not slack:
         return None
     arrival = block.split("data arrival time")[0]
     pins = re.findall(r"^\s+-?\d+\.\d+\s+-?\d+\.\d+\s+[\^v]\s+(\S+) \((\S+)\)$", arrival, re.M)
     if not pins:
         return None
     pin, cell = pins[-1]
-    return float(slack.group(1)), pin, cell, start.group(1)
+    return group.group(1).strip(), float(slack.group(1)), pin, cell, start.group(1)
 
 
 def read_report(path):
-    """The worst path of one report (one path for each path group), and every endpoint pin reported."""
+    """Every path of a full report from scan_en (the worst of each path group)."""
     if not os.path.isfile(path):
-        return None, None, f"no report {path}"
+        return None, f"no report {path}"
     with open(path) as handle:
         text = handle.read()
     if "No paths found" in text:
-        return None, None, "no path from scan_en"
+        return None, "no path from scan_en"
     blocks = text.split("Startpoint: ")[1:]
     if not blocks:
-        return None, None, f"cannot read {path}"
+        return None, f"cannot read {path}"
     paths = []
     for block in blocks:
-        path_line = read_path("Startpoint: " + block)
-        if path_line is None:
-            return None, None, f"cannot read a path of {path}"
-        paths.append(path_line)
-    return min(paths), [p[1] for p in paths], None
+        found = read_path("Startpoint: " + block)
+        if found is None:
+            return None, f"cannot read a path of {path}"
+        paths.append(found)
+    return paths, None
+
+
+def read_misses(path):
+    """Every missing path of a short report: (startpoint, endpoint, path group)."""
+    if not os.path.isfile(path):
+        return None, f"no report {path}"
+    with open(path) as handle:
+        text = handle.read()
+    if "No paths found" in text:
+        return [], None
+    misses = []
+    for block in text.split("Startpoint: ")[1:]:
+        start = block.split("\n")[0].strip()
+        end = re.search(r"^Endpoint: (.+)$", block, re.M)
+        group = re.search(r"^Path Group: (.+)$", block, re.M)
+        if not end or not group:
+            return None, f"cannot read a path of {path}"
+        misses.append((start, end.group(1).strip(), group.group(1).strip()))
+    if not misses:
+        return None, f"cannot read {path}"
+    return misses, None
 
 
 def main():
@@ -210,15 +241,29 @@ def main():
             continue
         for kind in ("setup", "hold"):
             path = os.path.join(args.out_dir, name, f"{kind}.rpt")
-            worst, pins, problem = read_report(path)
+            paths, problem = read_report(path)
             if problem:
                 problems.append(f"{name} {kind}: {problem}")
                 continue
-            slack, pin, cell, clock = worst
-            lines.append(f"{name} {kind:5s} worst slack {slack:+8.1f} ps  at {pin} ({cell}), from scan_en on {clock}")
-            for other in pins:
-                if not other.endswith("/SE"):
-                    problems.append(f"{name} {kind}: a path from scan_en ends at {other}, not at an SE pin")
+            for group, slack, pin, cell, clock in sorted(paths):
+                lines.append(f"{name} {kind:5s} {group:10s} worst slack {slack:+8.1f} ps at {pin} ({cell}), "
+                             f"scan_en on {clock}")
+                if not pin.endswith("/SE"):
+                    problems.append(f"{name} {kind}: a path from scan_en ends at {pin}, not at an SE pin")
+            groups = {group for group, *_ in paths}
+            for domain in ("clk", "apb_clk"):
+                if domain not in groups:
+                    problems.append(f"{name} {kind}: no path from scan_en timed against {domain} in its own domain")
+            misses, problem = read_misses(os.path.join(args.out_dir, name, f"{kind}_misses.rpt"))
+            if problem:
+                problems.append(f"{name} {kind}: {problem}")
+                continue
+            legs = [m for m in misses if m[0].startswith("scan_en ") and m[2] == "path delay"]
+            others = [m for m in misses if m not in legs]
+            lines.append(f"{name} {kind:5s} misses in the mode: {len(legs)} legs of scan_en into the other domain, "
+                         f"{len(others)} other")
+            for start, end, group in others[:20]:
+                problems.append(f"{name} {kind}: a miss that is no leg of scan_en: {start} to {end} ({group})")
 
     with open(os.path.join(args.out_dir, "summary.txt"), "w") as handle:
         for line in lines + [f"problem: {p}" for p in problems]:
