@@ -776,13 +776,18 @@ the first trial are on estimated wires.
        other runs fail: ``core_reset,apb_reset`` at 0.98 ns and ``short_reset`` at 0.99 and 1.02 ns with the
        descriptors' slots 0 and 1 swapped against the model after a core reset, ``release,refill_hold`` at 0.98 ns
        and ``random,seed=2,resets`` at 1.01 ns with a scenario not reached, and ``registers,status_fault`` at
-       1.1 ns as at 1.0 ns. All pass at 1.176 ns. Whether the slot swaps come from the design or from the model's
-       prediction of a post at the reset's edge was not traced.
+       1.1 ns as at 1.0 ns. All pass at 1.176 ns. The slot swaps are a post started before ``CONTROL.enable``
+       fell: in ``short_reset`` at 0.99 ns the bench's trace shows a read of QPN 0x458185 offered in cycle 2169,
+       while the step's three ``CONTROL`` writes toggled enable before its reset pulse, and taken in cycle 2236
+       in slot 1, after slot 0 had been freed; the bench's reference model takes the lowest slot free at the
+       handshake. The design chooses the slot when the post's line is read and keeps it while enable is 0, as
+       the interface document states (section 4.1).
      - high
      - Pending rows for the grade's bench, coverage and mutants with the cause; own check
        ``s6-1ghz-fault-bracket`` runs ``registers,status_fault`` at 0.98 and 1.02 ns, where its clear sweep runs
-       (pass). The slot swaps after a core reset need a trace of the first failing descriptor in the design and
-       the model.
+       (pass). The slot swaps were traced in the bench (``+trace``, ``short_reset`` at 0.99 ns) to the model's
+       slot choice; the design's own slot choice was not traced in a waveform. The bench is locked, so its model
+       stays as it is.
      - Sign-off ``bench`` of the grade, ``make s6-1ghz-fault-bracket``, ``tb/run_bench.sh`` at the periods named
      - open
    * - G-11

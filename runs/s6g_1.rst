@@ -140,3 +140,21 @@ lists each with the cause. ``make s6-1ghz-fault-bracket`` runs the same test at 
 interval is 49 and 51 cycles and the sweep runs (the clear falls 9 cycles after its write begins, in both); with
 ``S6G_FAULT_PERIODS=1.0`` it fails as sign-off's bench does. The bench at other periods is given in the design
 review's item G-10.
+
+The slot swaps of item G-10 were traced with the bench's own trace, on the grade's bench binary built at commit
+``01b70ff`` (``Vorc_cache_tb +test=short_reset +period_ns=0.99 +trace``). The read that fails first was offered
+in cycle 2169, during a step whose three ``CONTROL`` writes toggle ``enable`` before its core reset pulse, and
+taken in cycle 2236::
+
+  step at cycle 2155: 3 CONTROL writes, then rst_n low for 30 ns from 1.5 ns after an apb_clk edge
+  trace 2167: post read 92 (qpn 0514c3 psn 9711cb span 3 length 1089) slots 00000001 (start 2126)
+  trace 2236: post read 93 (qpn 458185 psn 87ba49 span 8 length 8189) slots 00000001 (start 2169)
+  ERROR cycle 2246: descriptor of header at cycle 2237
+      expected addr=000073ddee3d1496 key=390bb2ab bytes=1024 slot=0 op=b4 hit=1 cpl=0 dup=0 miss=0 err=0 ovr=0 rsv=0
+      seen     addr=000073ddee3d1496 key=390bb2ab bytes=1024 slot=1 op=b4 hit=1 cpl=0 dup=0 miss=0 err=0 ovr=0 rsv=0
+
+The model gives the read slot 0, the lowest slot free at the handshake in cycle 2236. The design gives it slot 1,
+the lowest free when the post's line was read, before enable fell and before slot 0 was freed, as the interface
+document states (section 4.1). The run's 13 errors are descriptors of this read and of one read of the same kind
+in a later step (step at cycle 6003 with three ``CONTROL`` writes; read 245 offered in cycle 6017 and taken in
+cycle 6084), each with slots 0 and 1 swapped. The design's own slot choice was not traced in a waveform.

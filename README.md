@@ -134,7 +134,9 @@ Each item is given in full, with its figures, in the release notes, section 8.
 - The 1 GHz grade is not signed off: the locked bench's `registers,status_fault` run stops on its own schedule at
   1.0 ns, so sign-off's bench, coverage, mutants and gatesim stay open; the test passes at 0.98 and 1.02 ns
   (`make s6-1ghz-fault-bracket`). At other periods near 1 GHz some reset runs of the locked bench swap slots 0 and 1
-  against the model, which was not traced (design review, G-10; [runs s6g-1 to s6g-3](runs/s6g_1.rst)).
+  against the model: a post started before `CONTROL.enable` fell keeps the slot chosen when its line was read,
+  while the bench's model takes the lowest slot free at the handshake (design review, G-10; interface document,
+  section 4.1; [runs s6g-1 to s6g-3](runs/s6g_1.rst)).
 - One `make signoff` from a clean clone that builds and signs off all six levels has not been run; the grade was
   built in the working tree, the other five in run signoff-11. The grade keeps 16.0 ps of setup at SS, on the post
   gate's enable, and 5.3 ps of hold at FF, and its clock gates stay RVT (design review, G-2 to G-4).
