@@ -76,7 +76,10 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # scan_en is timed as data in this mode, not held by case analysis: its setup
 # and hold from the port to the SE pin of every scan flop and clock gate, in
 # either domain, at the 10 ns shift clock. With scan_en free, this mode also
-# times the flops' functional inputs at 10 ns.
+# times the flops' functional inputs at 10 ns. The delay against each clock
+# also reaches the other domain's SE pins; the crossings' bound below holds
+# that leg to one core period, which a 2,000 ps budget cannot meet, so those
+# legs miss setup (signoff/pending).
 set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0    [get_ports scan_en]
 set_input_delay {*}$apb_outside  -max 2000 [get_ports scan_en] -add_delay
