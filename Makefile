@@ -284,19 +284,29 @@ signoff-frozen: $(BUILD)/6_final.gds
 # start from the same final database; the ECO's sign-off follows. The ECO
 # runs even when the frozen block's sign-off fails, and the target fails if
 # either does. SIGNOFF_JOBS plus ROUTE_THREADS should not exceed the cores.
+#
+# Each chain builds at the thread counts of the runs that released its levels,
+# whatever THREADS and ROUTE_THREADS the command gives, since placement and
+# routing results depend on them: 6 and 10 for the frozen block, the kit update
+# and release 1.1, 4 and 8 for the derivative, its ECO and the grade (whose
+# databases are the same bytes at 4 and at 6 threads).
+FROZEN_THREADS     = THREADS=6 ROUTE_THREADS=10
+DERIVATIVE_THREADS = THREADS=4 ROUTE_THREADS=8
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(KIT_DIR)/libs.txt $(S6G_SRC)/patched || exit 1; \
-	{ d=0; $(MAKE) --no-print-directory signoff-s6 || d=1; $(MAKE) --no-print-directory signoff-s6e || d=1; exit $$d; } & derivative=$$!; \
-	$(MAKE) --no-print-directory signoff-s6-1ghz & grade=$$!; \
-	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds; then \
-	  $(MAKE) --no-print-directory signoff-frozen & frozen=$$!; \
-	  $(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory $(DERIVATIVE_THREADS) $(KIT_DIR)/libs.txt $(S6G_SRC)/patched || exit 1; \
+	{ d=0; $(MAKE) --no-print-directory $(DERIVATIVE_THREADS) signoff-s6 || d=1; \
+	  $(MAKE) --no-print-directory $(DERIVATIVE_THREADS) signoff-s6e || d=1; exit $$d; } & derivative=$$!; \
+	$(MAKE) --no-print-directory $(DERIVATIVE_THREADS) signoff-s6-1ghz & grade=$$!; \
+	if $(MAKE) --no-print-directory $(FROZEN_THREADS) $(BUILD)/6_final.gds; then \
+	  $(MAKE) --no-print-directory $(FROZEN_THREADS) signoff-frozen & frozen=$$!; \
+	  $(MAKE) --no-print-directory $(FROZEN_THREADS) eco || status=1; \
 	  wait $$frozen || status=1; \
-	  $(MAKE) --no-print-directory eco2 & functional=$$!; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory $(FROZEN_THREADS) eco2 & functional=$$!; \
+	  $(MAKE) --no-print-directory $(FROZEN_THREADS) signoff-eco || status=1; \
 	  wait $$functional || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	  $(MAKE) --no-print-directory $(FROZEN_THREADS) signoff-eco2 || status=1; \
 	else status=1; fi; \
 	wait $$derivative || status=1; \
 	wait $$grade || status=1; \
