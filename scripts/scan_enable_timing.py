@@ -11,7 +11,10 @@ reads from it the final database, the shift mode's constraint files and
 variables, and the Liberty files and extraction rules of each corner (the
 kit's installed views where the configuration lists no corner). For each
 corner it runs one OpenROAD session of its own: the database, that corner's
-Liberty, parasitics extracted afresh with the corner's rules, and the shift
+Liberty, parasitics extracted afresh with the corner's rules (the cut layers
+given the kit's via resistance from its setRC.tcl first), written as SPEF and
+read back, since the timer does not take extracted wires in the session
+otherwise, and the shift
 constraints with the clocks propagated. It then reports the worst path from
 scan_en for setup (max) and for hold (min) in each path group: "clk" and
 "apb_clk" hold the SE pins of each domain timed against that domain's own
@@ -122,6 +125,19 @@ puts "scan_en reports written"
 """
 
 
+def via_resistance(rules):
+    """Tcl that gives the cut layers the kit's via resistance (its setRC.tcl, in kilohms), before extraction."""
+    setrc = os.path.join(os.path.dirname(rules), "setRC.tcl")
+    if not os.path.isfile(setrc):
+        setrc = os.path.join(KIT, "setRC.tcl")
+    with open(setrc) as handle:
+        vias = re.findall(r"^set_layer_rc -via (\S+) -resistance (\S+)", handle.read(), re.M)
+    if not vias:
+        fail(f"no via resistance in {setrc}")
+    return "\n".join(f"[[ord::get_db_tech] findLayer {via}] setResistance {float(ohms) * 1000.0:.4g}"
+                     for via, ohms in vias)
+
+
 def run_corner(corner, odb, sdcs, mode_vars, out_dir, threads, placement):
     name, libs, rules = corner
     corner_dir = os.path.join(out_dir, name)
@@ -138,7 +154,9 @@ def run_corner(corner, odb, sdcs, mode_vars, out_dir, threads, placement):
         if placement:
             parasitics = f"source {KIT}/setRC.tcl\nestimate_parasitics -placement"
         else:
-            parasitics = f"define_process_corner -ext_model_index 0 X\nextract_parasitics -ext_model_file {rules}"
+            parasitics = (f"{via_resistance(rules)}\ndefine_process_corner -ext_model_index 0 X\n"
+                          f"extract_parasitics -ext_model_file {rules}\n"
+                          f"write_spef {corner_dir}/extracted.spef\nread_spef {corner_dir}/extracted.spef")
         handle.write(SESSION.format(odb=odb, libs=" ".join(libs), parasitics=parasitics, sdcs=" ".join(sdcs),
                                     out=corner_dir))
     env = dict(os.environ, **{key: str(value) for key, value in mode_vars.items()})
