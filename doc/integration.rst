@@ -183,7 +183,7 @@ Ports                                                     Clock        Input max
 ``post_valid``, ``post_data``, ``post_ready``             ``clk``      590 ps        590 ps
 ``ctx_*``                                                 ``clk``      650 ps        650 ps
 ``apb_p*``                                                ``apb_clk``  4,000 ps      4,000 ps
-``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``          ``clk``      235.2 ps      235.2 ps
+``scan_in[7:0]``, ``scan_out[7:0]``                       ``clk``      235.2 ps      235.2 ps
 ``scan_in[8]``, ``scan_out[8]``                           ``apb_clk``  2,000 ps      2,000 ps
 ========================================================  ===========  ============  ============
 
@@ -193,6 +193,16 @@ paths lay within 54.7 ps of the mean arrival at SS, 43.4 ps at TT and 36.8 ps at
 (5% of the period); the widest is the last flop of scan chain 6, on ``scan_out[6]``. Against these budgets the
 outputs kept at least 203.9 ps of setup at SS and 43.3 ps of hold at FF, and the worst input setup path kept
 66.5 ps at SS (``post_valid``).
+
+``scan_en`` has no budget in functional mode, where the top holds it at 0 and no path from it is timed. In scan
+shift mode it is timed as data: 2,000 ps at most and 0 at least, against each clock, from the pin to the SE pin of
+every scan flop and clock gate, at SS, TT and FF. Against its own domain's clock every SE pin meets setup and hold
+at every level (run signoff-12). The clocks are asynchronous in shift mode too, so the delay against one clock
+also reaches the other domain's SE pins as a crossing, which the constraints bound like every crossing to one
+core period. No budget of 2,000 ps meets that bound: at each level 4,842 to 5,435 such legs, the SE pins of
+each domain reached from the other clock's delay, miss setup by up to 1.71 ns at SS, and ``signoff/pending``
+lists them. A ``scan_en`` that changes 2,000 ps after an edge of one clock is therefore asynchronous to the other
+domain's registers. The hand-off views model functional mode alone and hold no timing of ``scan_en``.
 
 7 Scan
 ------

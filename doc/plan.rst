@@ -231,11 +231,15 @@ The clocks and modes are given in the table below. The constraint files are ``co
 Mode    ``clk``    ``apb_clk``          ``scan_en``     Use
 ======  =========  ===================  ==============  =================================
 func    1.176 ns   10 ns, asynchronous  0               Normal operation
-shift   10 ns      10 ns, asynchronous  1               Scan shift
+shift   10 ns      10 ns, asynchronous  timed as data   Scan shift and capture
 ======  =========  ===================  ==============  =================================
 
-Uncertainty is 35 ps for setup and 8 ps for hold in both modes, with 5% OCV on cells and nets. The macros have
-only a typical view, so they take 10% instead.
+Shift mode leaves ``scan_en`` free: it is timed as data, 2,000 ps after the mean clock arrival at most and 0 at
+least, against each clock, so its setup and hold to every SE pin are checked at 10 ns, and the functional paths
+at 10 ns with it. The clocks stay asynchronous in shift mode, so the delay against one clock also reaches the
+other domain's SE pins as a crossing, bounded to one core period; those legs miss (integration notes, section
+6). Uncertainty is 35 ps for setup and 8 ps for hold in both modes, with 5% OCV on cells and nets. The macros
+have only a typical view, so they take 10% instead.
 
 5.2 Resets
 ~~~~~~~~~~
@@ -466,8 +470,9 @@ offset. The count banks are clocked no earlier than the latest register that dri
 byte-count loop ends at their write data and must keep its 118 ps. Inputs that then miss hold get buffers.
 
 Port budgets count from the mean register arrival, so the constraints are read again once the tree is built,
-and then timing is repaired at both corners. ``scan_en`` is left free in the flow, so that shift paths get hold
-repair too. Its setup belongs to shift mode at 10 ns and is not repaired at 850 MHz.
+and then timing is repaired at both corners. ``scan_en`` is left free in the flow, so that shift paths and its
+own tree get hold repair, against its functional-mode delays on ``clk``. Its setup is not repaired at 850 MHz:
+sign-off times its setup and hold in shift mode at 10 ns, against each clock.
 
 7.5 Routing
 ~~~~~~~~~~~
