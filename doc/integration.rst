@@ -199,7 +199,7 @@ shift mode it is timed as data: 2,000 ps at most and 0 at least, against each cl
 every scan flop and clock gate, at SS, TT and FF. Against its own domain's clock every SE pin meets setup and hold
 at every level (run signoff-12). The clocks are asynchronous in shift mode too, so the delay against one clock
 also reaches the other domain's SE pins as a crossing, which the constraints bound like every crossing to one
-core period. No budget of 2,000 ps meets that bound: at each level 4,842 to 5,435 such legs, the SE pins of
+core period. No budget of 2,000 ps meets that bound: at each level 4,842 to 5,443 such legs, the SE pins of
 each domain reached from the other clock's delay, miss setup by up to 1.71 ns at SS, and ``signoff/pending``
 lists them. A ``scan_en`` that changes 2,000 ps after an edge of one clock is therefore asynchronous to the other
 domain's registers. The hand-off views model functional mode alone and hold no timing of ``scan_en``.

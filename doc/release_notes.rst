@@ -53,6 +53,8 @@ s6e-1         2905c2b                    ECO stages and ``make signoff-s6e`` in 
 signoff-11    1722bdb                    ``make signoff`` of a clean clone on a replaced  Five levels again
                                          machine, then ``make release`` and
                                          ``make handoff``
+signoff-12    01b70ff, then 523dfad      ``make signoff`` of a clean clone, then          Six levels with ``scan_en``
+                                         ``make signoff`` again on its build              timed in shift mode
 ============  =========================  ===============================================  ===========================
 
 A level is signed off only when the ``signoff`` command gives ``SIGNOFF PASS`` for it. The verdicts of the runs
@@ -77,11 +79,16 @@ orc_cache_eco      signoff-11   PASS, 29 passed           PASS, 30 passed
 orc_cache_eco2     signoff-11   PASS, 29 passed           PASS, 30 passed
 orc_cache_s6       signoff-11   PASS, 28 passed           PASS, 29 passed
 orc_cache_s6_eco   signoff-11   PASS, 29 passed           PASS, 30 passed
+orc_cache          signoff-12   OPEN, 27 passed           not run (open item)
+orc_cache_eco      signoff-12   OPEN, 28 passed           not run (open item)
+orc_cache_eco2     signoff-12   OPEN, 28 passed           not run (open item)
+orc_cache_s6       signoff-12   OPEN, 27 passed           not run (open item)
+orc_cache_s6_eco   signoff-12   OPEN, 28 passed           not run (open item)
 =================  ===========  ========================  ===========================
 
 In run eco2-3 the first verdict is that of ``signoff run`` with the strengthened bench, which left the record
 unchanged. In run signoff-10 ``lock`` was not applicable, because a clone's folder has no locked limits beside it,
-so each level passed one check fewer than in the working tree, where ``lock`` passes. In run signoff-11 the locked files stood beside the clone, and ``lock`` passed at every level. The checks reported as not
+so each level passed one check fewer than in the working tree, where ``lock`` passes. In run signoff-11 the locked files stood beside the clone, and ``lock`` passed at every level. Run signoff-12 times ``scan_en`` in shift mode, and its one open item at each level is the setup of ``scan_en``'s legs into the other clock's domain (section 6.4); the release bar refuses an open item. The checks reported as not
 applicable in the other runs are ``frozen`` (frozen block and derivative only), ``antenna``, ``rebuilt``,
 ``levels``, ``faults`` and, within a build, ``record``.
 
@@ -336,6 +343,20 @@ schedule at 1.0 ns: its clear sweep spaces trials by one ``apb_clk`` cycle there
 is therefore not signed off, and ``signoff/pending`` lists the four items with the cause. The run record is
 ``runs/s6g_1.rst``; the routed picture is in the plan, section 13.7.
 
+6.4 Shift mode times scan_en (run signoff-12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to commit ``920849f`` both constraint files held ``scan_en`` by case analysis, so no path from it was timed in
+any mode. From commit ``457bf08`` shift mode times it as data against each clock, with the shift budget of 2,000
+ps, and functional mode still holds it at 0. No stage reads the shift constraints, so no database changes. At
+every level each domain's SE pins meet setup and hold against their own clock. The clocks are asynchronous in
+shift mode too, so each clock's delay on ``scan_en`` also reaches the other domain's SE pins as a crossing, which
+the constraints bound to one core period; with a 2,000 ps budget those legs miss setup by up to 1.71 ns at SS.
+``signoff/pending`` lists them at every level, and the own check ``scan_enable`` fails on any other setup miss of
+shift mode. Run signoff-12 signed every level off again at commit ``523dfad``: ``SIGNOFF OPEN`` at all six, open
+on those legs alone at the five released levels, whose databases came out byte for byte as released
+(``runs/signoff_12.rst``). The five released levels were signed off before this change (run signoff-11).
+
 7 RTL freeze and run times
 --------------------------
 
@@ -464,3 +485,15 @@ The release 1.3 bench does not test ``fault`` for a ``CONTROL`` write during a c
 wraps to 0 (2^32 events). The eight-slot bench masks ``STATUS`` bit 2, so its reading 0 on the eight-slot block is
 not tested. The Murphi models were not run for release 1.3, as for release 1.2, because their slot count is 2, not
 the design's (plan, section 11.1).
+
+8.5 scan_en in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The legs of ``scan_en`` into the other clock's domain miss the crossings' bound of one core period in shift mode
+at every level (section 6.4). The bound is the longest ``set_max_delay`` that the limits allow, and a shift-mode
+input must have at least 2,000 ps, so no layout and no ECO meets it. A ``set_max_delay`` of 10 ns on the legs
+breaks the limit, a false path on them leaves crossings unbounded for sign-off, and one shift clock on both pins
+brings the functional crossings' hold into shift mode, where the first APB-to-core paths missed by up to 200.4 ps
+at FF on the derivative's tree database (``runs/signoff_12.rst``, section 1). ``make release`` cannot pass at any
+level while the row stands.
+

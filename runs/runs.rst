@@ -423,4 +423,5 @@ s6e_1.rst              Release 1.3: spare wiring, held-wire route in checked rou
 signoff_10.rst         All four levels from a clean clone by one make signoff, byte for byte; own checks build nothing
 signoff_11.rst         All five levels from a clean clone by one make signoff, byte for byte; release bars and hand-off
 s6g_1.rst              1 GHz grade: first trial lost with its machine, second trial, scan tail fault found by equiv, rerun
+signoff_12.rst         Every level signed off again with scan_en timed in shift mode; thread counts pinned by chain
 =====================  ==========================================================

@@ -24,7 +24,7 @@ M4 green, M5 orange, M6 purple and M7 teal.
 | 1.3 | `orc_cache_s6_eco` | `2905c2b` | Metal-only ECO on the derivative that adds `STATUS` bit 2 (`fault`) from one spare cluster. Its release run, with all five levels from a clean clone, built commit `1722bdb` (run signoff-11). |
 | 1.4 | `orc_cache_s6_1ghz` | `d194846` | 1 GHz speed grade of the derivative, laid out from synthesis at a 1.000 ns core clock; not signed off, since the locked bench faults at that period. |
 
-This checkout describes release 1.3 and the 1 GHz grade of release 1.4. The hand-off views are build products and none is committed, and `make
+This checkout describes release 1.3 and the 1 GHz grade of release 1.4, with `scan_en` timed in shift mode. The hand-off views are build products and none is committed, and `make
 handoff` builds them from the signed-off databases. The history of every release, with the runs behind each
 figure below, is given in the orc_cache release notes (`doc/release_notes.rst`).
 
@@ -33,29 +33,39 @@ figure below, is given in the orc_cache release notes (`doc/release_notes.rst`).
 A level is signed off only when the `signoff` command gives `SIGNOFF PASS` for it and every own check of the level
 passes.
 
-**`orc_cache`** (frozen block, release 1.0) is signed off. Run signoff-11, one `make signoff` of a clean clone of
-commit `1722bdb` that built all five levels, gave `SIGNOFF PASS orc_cache: 28 passed`.
+From commit `457bf08` shift mode times `scan_en` as data, where both constraint files had held it by case
+analysis and no path from it was timed. At every level each domain's SE pins meet setup and hold against their
+own clock, but the clocks are asynchronous in shift mode too, so each clock's delay on `scan_en` also reaches the
+other domain's SE pins as a crossing, which the constraints bound to one core period. No budget of 2,000 ps meets
+that bound, so these legs miss setup at every level, by up to 1.71 ns at SS, and `signoff/pending` lists them
+([run signoff-12](runs/signoff_12.rst), section 1). No level is signed off under these constraints.
+Run signoff-12, one `make signoff` at commit `523dfad` on a build whose derivative levels came from a clean
+clone of `01b70ff`, signed every level off again, with every own check passing:
 
-**`orc_cache_eco`** (kit update, release 1.0) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_eco: 29
-passed`.
+| Level | Verdict of run signoff-12 | Database |
+|---|---|---|
+| `orc_cache` (frozen block, release 1.0) | `SIGNOFF OPEN orc_cache: 27 passed; open: slack` | byte for byte release 1.0's (run signoff-11) |
+| `orc_cache_eco` (kit update, release 1.0) | `SIGNOFF OPEN orc_cache_eco: 28 passed; open: slack` | byte for byte release 1.0's |
+| `orc_cache_eco2` (release 1.1) | `SIGNOFF OPEN orc_cache_eco2: 28 passed; open: slack` | byte for byte release 1.1's |
+| `orc_cache_s6` (release 1.2) | `SIGNOFF OPEN orc_cache_s6: 27 passed; open: slack` | byte for byte release 1.2's |
+| `orc_cache_s6_eco` (release 1.3) | `SIGNOFF OPEN orc_cache_s6_eco: 28 passed; open: slack` | byte for byte release 1.3's |
+| `orc_cache_s6_1ghz` (release 1.4) | `SIGNOFF OPEN orc_cache_s6_1ghz: 23 passed; open: bench, coverage, mutants, gatesim, slack` | the figures of run s6g-3 |
 
-**`orc_cache_eco2`** (release 1.1) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_eco2: 29 passed`.
+The one open item of the five released levels is `slack` in shift mode on those legs; every other check passes
+as in run signoff-11, and functional mode is unchanged. Before that change the five released levels were signed
+off (`SIGNOFF PASS`, run signoff-11 at commit `1722bdb`).
 
-**`orc_cache_s6`** (release 1.2) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_s6: 28 passed`.
+The 1 GHz grade (release 1.4, the derivative with release 1.3's RTL laid out again at a 1.000 ns core clock) is
+also open on the locked bench's `registers,status_fault` run, which stops on the bench's own schedule at 1.0 ns,
+not on the design; `signoff/pending` gives the cause ([runs s6g-1 to s6g-3](runs/s6g_1.rst), section 4). Its
+setup, hold, clocks, IR, DRC and LVS are met in functional mode.
 
-**`orc_cache_s6_eco`** (release 1.3) is signed off. Run signoff-11 gave `SIGNOFF PASS orc_cache_s6_eco: 29
-passed`, with the same four checked route rounds as run s6e-1.
-
-**`orc_cache_s6_1ghz`** (release 1.4, the derivative with release 1.3's RTL laid out again at a 1.000 ns core
-clock) is not signed off. Run s6g-3 at commit `d194846` gave `SIGNOFF OPEN orc_cache_s6_1ghz: 24 passed; open:
-bench, coverage, mutants, gatesim`, with every own check passing and setup, hold, clocks, IR, DRC and LVS met. Every
-open item is the locked bench's `registers,status_fault` run, which stops on the bench's own schedule at 1.0 ns, not
-on the design; `signoff/pending` gives the cause ([runs s6g-1 to s6g-3](runs/s6g_1.rst), section 4).
-
-In run signoff-11 every own check of every level passed, and every database came out byte for byte that of run
-signoff-10 (four earlier levels) or run s6e-1 (release 1.3), so the figures of the runs named in the columns below
-hold for it ([run signoff-11](runs/signoff_11.rst)). `make release` on its build passed all five release bars (29 or 30 passed each), and `make handoff` built the views of all five levels with 0 model failures. The RTL is frozen at commit `9f13f45`, and later
-releases change it only by patches that make applies to a copy.
+In run signoff-12 the frozen block, the kit update and release 1.1 were built again from synthesis at their
+pinned thread counts, and every database of the five released levels came out byte for byte that of run
+signoff-11, so the figures of the runs named in the columns below hold for it ([run signoff-12](runs/signoff_12.rst)).
+`make release` cannot pass while a level has an open item, and neither it nor `make handoff` was run on this
+build. The RTL is frozen at commit `9f13f45`, and later releases change it only by patches that make applies to a
+copy.
 
 The table below sets each target against the measured results. Each column names the run that gave its figures,
 and a cell that names another run comes from that run.
@@ -66,6 +76,7 @@ and a cell that names another run comes from that run.
 | Sustained header rate | 1 every 2 cycles | 2.0 cycles per header | same RTL | 2.0 cycles per header | 2.0 cycles per header | 2.0 cycles per header | 2.0 cycles per header | bench run `workload` |
 | Setup at SS, 5% OCV, 35 ps uncertainty | WNS >= 0 | +66.5 ps (input path `post_valid`); +87.5 ps on register paths (flow) | +30.1 ps, a register path (the 64-bit add) | +23.6 ps (input path `ctx_out_ready`); +25.8 ps on register paths (the 64-bit add) | +49.6 ps; +52.4 ps on register paths | +49.9 ps; +52.4 ps on register paths; new paths +443.5 ps and more | +16.0 ps (input path `post_valid` to the post gate's enable); +23.1 ps on register paths (flow) | `signoff run`, slack |
 | Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +5.3 ps at FF, +20.9 ps at SS | +3.4 ps at FF, +16.5 ps at SS | +3.5 ps at FF, +12.6 ps at SS | +5.0 ps at FF, +23.5 ps at SS | +5.0 ps at FF, +23.5 ps at SS; new paths +20.2 ps and more at FF | +5.3 ps at FF, +13.4 ps at SS | `signoff run`, slack |
+| `scan_en` in shift mode, SS, TT and FF (run signoff-12) | setup and hold at 10 ns, 2,000 ps budget | SE pins against their own clock: setup +7,378.0 ps, hold +43.9 ps at FF; legs into the other domain: 5,435 miss, worst -1,585.8 ps at SS (open) | own clock: setup +7,364.6 ps, hold +56.1 ps at FF; legs: 5,435 miss, worst -1,605.6 ps at SS (open) | own clock: setup +7,360.2 ps, hold +59.4 ps at FF; legs: 5,443 miss, worst -1,611.2 ps at SS (open) | own clock: setup +7,361.3 ps, hold +61.5 ps at FF; legs: 4,842 miss, worst -1,546.3 ps at SS (open) | own clock: setup +7,361.6 ps, hold +61.5 ps at FF; legs: 4,842 miss, worst -1,545.9 ps at SS (open) | own clock: setup +7,403.3 ps, hold +38.1 ps at FF; legs: 4,843 miss, worst -1,710.8 ps at SS against 1,000 ps (open) | `signoff run`, slack; `make scan-enable` and its per-level targets |
 | Clock slew at register clock pins, TT | <= 60 ps | 49.5 ps | 46.5 ps | 47.5 ps | 52.4 ps | 52.4 ps | 54.4 ps | `signoff run`, clocks |
 | Port-register skew | within 5% of the period (58.8 ps) of the mean | 54.7 ps at SS, 43.4 at TT, 36.8 at FF | 47.6 ps at SS, 35.9 at TT, 29.4 at FF | 40.0 ps at SS, 29.4 at TT, 24.2 at FF | 27.8 ps at SS, 22.1 at TT, 19.0 at FF, `scan_out` registers included | 27.8 ps at SS, 22.1 at TT, 19.0 at FF | 35.0 ps at SS, 26.2 at TT, 21.4 at FF, in a window of 50 ps (5% of 1.000 ns) | `signoff run`, clocks |
 | Port budgets | 410, 470, 590 and 650 ps; APB 4 ns | met | met | met | met | met | met at 349, 400, 502 and 553 ps; APB 4 ns | `signoff run` |
@@ -137,9 +148,14 @@ Each item is given in full, with its figures, in the release notes, section 8.
   against the model: a post started before `CONTROL.enable` fell keeps the slot chosen when its line was read,
   while the bench's model takes the lowest slot free at the handshake (design review, G-10; interface document,
   section 4.1; [runs s6g-1 to s6g-3](runs/s6g_1.rst)).
-- One `make signoff` from a clean clone that builds and signs off all six levels has not been run; the grade was
-  built in the working tree, the other five in run signoff-11. The grade keeps 16.0 ps of setup at SS, on the post
-  gate's enable, and 5.3 ps of hold at FF, and its clock gates stay RVT (design review, G-2 to G-4).
+- In shift mode the leg of each clock's `scan_en` delay into the other domain's SE pins misses the crossings'
+  bound of one core period at every level (up to 1.71 ns at SS), since the budget is 2,000 ps; no level gives
+  `SIGNOFF PASS` while the row stands ([run signoff-12](runs/signoff_12.rst), section 1).
+- One `make signoff` from a clean clone that builds all six levels in one run has not been run: run signoff-12
+  built the derivative's levels and the grade in a first pass from a clean clone and the frozen block's chain in a
+  second, on one build folder. `make release` and `make handoff` were not run on it. The grade keeps 16.0 ps of
+  setup at SS, on the post gate's enable, and 5.3 ps of hold at FF, and its clock gates stay RVT (design review,
+  G-2 to G-4).
 - The release 1.3 route does not keep M2 and M3 corner spacing to the held wires by itself, so the stage checks
   each round in a second session and routes the kept neighbours again (plan, section 12.6, and
   [run s6e-1](runs/s6e_1.rst), section 3).
@@ -155,9 +171,9 @@ project's sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block, the derivative (`make ci-s6`) and the 1 GHz grade (`make ci-s6-1ghz`; all of `.ci/run` took 660 s on a clean clone of `2c2f18e` and 901 s on one of `d194846`, beside other runs). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
-| `make signoff` | Every level from RTL to GDS, ECOs included and the 1 GHz grade last in the derivative's chain, with its own checks and `signoff run --record`. It fails if any level fails; a level whose only failures are rows of `signoff/pending` gives `SIGNOFF OPEN` and does not stop it |
-| `make release` | `signoff run --release` of the six configurations on the built databases |
+| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block, the derivative (`make ci-s6`) and the 1 GHz grade (`make ci-s6-1ghz`; all of `.ci/run` took 718 s on a clean clone of `baa2ad3`, beside other runs). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
+| `make signoff` | Every level from RTL to GDS, ECOs included and the 1 GHz grade beside the derivative, with its own checks and `signoff run --record`. Each chain builds at the thread counts of the runs that released it (6 and 10 for the frozen block's chain, 4 and 8 for the derivative's and the grade), whatever the command gives. It fails if any level fails; a level whose only failures are rows of `signoff/pending` gives `SIGNOFF OPEN` and does not stop it |
+| `make release` | `signoff run --release` of the six configurations on the built databases; it fails while a level has an open item |
 | `make handoff` | The views of the six databases and the accuracy of their Liberty models. It builds no database |
 | `make model` | Both Murphi protocol models (outside CI) |
 
@@ -165,7 +181,7 @@ Each level also has targets of its own, as listed below. The benches run outside
 
 | Level | Sign-off | Stages | Bench and own checks | Views |
 |---|---|---|---|---|
-| `orc_cache` | `make signoff-frozen` | `make flow` | `make own-checks`, `bench-all`, `bench-cover`, `latency`, `xcheck`, `mutant-proofs` | `make views`, `model-accuracy`, `model-paths`, `routed-picture` |
+| `orc_cache` | `make signoff-frozen` | `make flow` | `make own-checks`, `scan-enable`, `bench-all`, `bench-cover`, `latency`, `xcheck`, `mutant-proofs` | `make views`, `model-accuracy`, `model-paths`, `routed-picture` |
 | `orc_cache_eco` | `make signoff-eco` | `make kit-update`, `eco` | `make check-kit`, `check-eco` | `make views`, `model-accuracy-eco` |
 | `orc_cache_eco2` | `make signoff-eco2` | `make eco2`, `eco2-route-held` (trial) | `make eco2-bench`, `eco2-bench-frozen`, `eco2-xcheck`, `eco2-model` | `make model-accuracy-eco2` |
 | `orc_cache_s6` | `make signoff-s6` | `make s6-flow` (`s6-place`, `s6-route` and so on) | `make s6-bench`, `s6-latency`, `s6-xcheck`, `s6-banned` | `make views-s6`, `model-accuracy-s6`, `s6-routed-picture` |
