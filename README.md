@@ -171,7 +171,7 @@ project's sign-off. Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block, the derivative (`make ci-s6`) and the 1 GHz grade (`make ci-s6-1ghz`; all of `.ci/run` took 718 s on a clean clone of `baa2ad3`, beside other runs). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
+| `make ci` | The test command. It runs bench, design rules, coverage and mutants by `signoff`, and the flow through global placement with its floorplan check and `signoff run --early`, for the block, the derivative (`make ci-s6`) and the 1 GHz grade (`make ci-s6-1ghz`; all of `.ci/run` took 885 s on a clean clone of `2e85aba`). The ECO patches are applied to a copy with no fuzz and elaborated (`make ci-s6e` for release 1.3). The patched and six-slot benches take too long to build for CI and run in the sign-off targets |
 | `make signoff` | Every level from RTL to GDS, ECOs included and the 1 GHz grade beside the derivative, with its own checks and `signoff run --record`. Each chain builds at the thread counts of the runs that released it (6 and 10 for the frozen block's chain, 4 and 8 for the derivative's and the grade), whatever the command gives. It fails if any level fails; a level whose only failures are rows of `signoff/pending` gives `SIGNOFF OPEN` and does not stop it |
 | `make release` | `signoff run --release` of the six configurations on the built databases; it fails while a level has an open item |
 | `make handoff` | The views of the six databases and the accuracy of their Liberty models. It builds no database |
